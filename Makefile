@@ -70,7 +70,7 @@ $(CHAN)/synth.v: $(CHAN_RTL) flow/hbe_chan/config.mk \
 	  cp $(CHAN_ORFS)/reports/asap7/hbe_chan/base/synth_stat.txt $(CHAN)/synth_stat.txt)
 
 $(CHAN)/floorplan.odb: $(CHAN)/synth.v flow/hbe_chan/floorplan.tcl $(CHAN_COMMON) \
-  $(call settings,$(CHAN)/settings/floorplan,CHAN_UTILIZATION CHAN_CORE_MARGIN CHAN_PIN_LAYER \
+  $(call settings,$(CHAN)/settings/floorplan,CHAN_CORE_ROWS CHAN_CORE_MARGIN CHAN_PIN_LAYER \
     CHAN_FIFO_ORIENT CHAN_FIFO_HALO CHAN_CAPTURE_WIDTH CHAN_TAP_DISTANCE)
 	$(call run_stage,$(OPENROAD) flow/hbe_chan/floorplan.tcl)
 

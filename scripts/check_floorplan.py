@@ -8,11 +8,14 @@ import sys
 import odb
 
 TARGETS = {
-    "CHAN_UTILIZATION": "54",
+    "CHAN_CORE_ROWS": "290",
     "CHAN_MAX_LAYER": "M5",
     "CHAN_FIFO_ORIENT": "MY",
     "CHAN_SCAN_CHAINS": "4",
 }
+# Starting utilization and outline of the specification: 54%, and at most 6,474 um2 of die.
+STARTING_UTILIZATION = 54.0
+DIE_AREA_MAX_UM2 = 6474.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5"]
 CHAIN_CLOCKS = ["core_clk", "core_clk", "core_clk", "rx_clk"]
 WEST_PORTS = re.compile(r"^(rx_data\[\d+\]|rx_valid|rx_clk|rx_rst_n)$")
@@ -90,9 +93,12 @@ def check_floorplan(block, settings):
         elif master.getType() != "CORE_WELLTAP":
             cells += size
     utilization = 100.0 * (cells + macros) / area(core)
-    target = float(settings["CHAN_UTILIZATION"])
+    target = STARTING_UTILIZATION
     check(target - 1.0 <= utilization <= target + 0.5,
-          f"floorplan utilization {utilization:.1f}% (setting {target:.0f}%)")
+          f"floorplan utilization {utilization:.1f}% (target {target:.0f}%)")
+    die = block.getDieArea()
+    die_area = microns(block, die.dx()) * microns(block, die.dy())
+    check(die_area <= DIE_AREA_MAX_UM2, f"die area {die_area:.0f} um2 (at most {DIE_AREA_MAX_UM2:.0f})")
     check(core.dx() == core.dy(), f"square core {microns(block, core.dx()):.2f} by {microns(block, core.dy()):.2f} um")
 
 

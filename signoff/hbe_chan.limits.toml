@@ -48,3 +48,8 @@ driver = "BUFx4_ASAP7_75t_L"
 [[goal]]
 figure = "bench_lane_words_per_rx_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 54% starting utilization (80.46 by 80.46 um).
+[[goal]]
+figure = "die_area_um2"
+max = 6474

@@ -84,3 +84,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lane_words_per_rx_cycle"
 min = 1.0
+
+# Outline at RTL freeze: the L at 52% starting utilization, with the notch, as its bounding box
+# (354.24 by 356.40 um, the outline of the first routed run).
+[[goal]]
+figure = "die_area_um2"
+max = 126252

@@ -21,13 +21,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The outline is fixed in rows, so that a later synthesis cannot move it: 290 rows of 0.27 um give
+# a core of 78.30 um and a die of 80.46 um square (54% starting utilization at the RTL freeze).
 set row_height 0.27
-set side [expr {sqrt(($cell_area + $macro_area) / ($::env(CHAN_UTILIZATION) / 100.0))}]
-set side [expr {ceil($side / $row_height) * $row_height}]
+set side [expr {$::env(CHAN_CORE_ROWS) * $row_height}]
 set margin $::env(CHAN_CORE_MARGIN)
 set die [expr {$side + 2 * $margin}]
-puts [format "hbe_chan: cells %.1f um2, macro %.1f um2, core %.2f um square, die %.2f um" \
-  $cell_area $macro_area $side $die]
+puts [format "hbe_chan: cells %.1f um2, macro %.1f um2, core %.2f um square, die %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $side $die [expr {100.0 * ($cell_area + $macro_area) / ($side * $side)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die $die] \

@@ -7,7 +7,8 @@ export RANK_DEPTH ?=
 export CHAN_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Floorplan
-export CHAN_UTILIZATION = 54
+# Core side in rows of 0.27 um (the outline of the RTL freeze, 54% starting utilization)
+export CHAN_CORE_ROWS = 290
 export CHAN_CORE_MARGIN = 1.08
 export CHAN_PIN_LAYER = M4
 export CHAN_FIFO_ORIENT = MY

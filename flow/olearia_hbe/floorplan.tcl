@@ -64,9 +64,13 @@ set x_grid 0.432
 set core_margin 1.08
 
 # Die size
-# The L holds the cells and macros at 52%. Its height must also take the partition stack and,
-# in the 55% foot, two SRAM rows with room above them for the stream to the notch face.
-set utilization 0.52
+# The outline is fixed as numbers, so that a later synthesis cannot move it: the L's bounding box
+# of 354.24 by 356.40 um (164 and 165 steps of 2.16 um), which held the cells and macros at 52% of
+# the L at the RTL freeze. Its height must also take the partition stack and, in the 55% foot,
+# two SRAM rows with room above them for the stream to the notch face; the checks below stop the
+# floorplan if it does not.
+set die_width $::env(TOP_DIE_WIDTH)
+set die_height $::env(TOP_DIE_HEIGHT)
 set notch_width_share 0.40
 set notch_height_share 0.45
 set channel [snap 6.0 $y_grid]
@@ -76,14 +80,14 @@ set ram_row_gap $y_grid
 set ram_clearance 8.64
 set logic_width_min 30.0
 
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set box_area [expr {$l_area / (1.0 - $notch_width_share * $notch_height_share)}]
 set stack_height [expr {2 * $core_margin + 2 * $edge_gap + 4 * $chan_height + 3 * $channel}]
 set foot_need [expr {$core_margin + $y_grid + 2 * $ram_height + $ram_row_gap + $ram_clearance}]
-set die_height [snap [expr {max(sqrt($box_area), $stack_height, $foot_need / (1.0 - $notch_height_share))}] $y_grid]
 set array_width [expr {4 * $ram_width + 2 * $ram_channel}]
 set width_need [expr {2 * $core_margin + $edge_gap + $chan_width + $logic_width_min + $array_width + $x_grid}]
-set die_width [snap [expr {max($box_area / $die_height, $width_need)}] $y_grid]
+if {$die_height < $stack_height || $die_height * (1.0 - $notch_height_share) < $foot_need} {
+    error "die height $die_height um takes neither the partition stack nor the SRAM foot"
+}
+if {$die_width < $width_need} { error "die width $die_width um is under the $width_need um that the rows need" }
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -94,9 +98,10 @@ set notch_x [snap [expr {$die_width * (1.0 - $notch_width_share)}] $x_grid]
 set notch_y [snap [expr {$die_height * (1.0 - $notch_height_share)}] $y_grid]
 set core_top [expr {$die_height - $core_margin}]
 set core_right [expr {$die_width - $core_margin}]
-puts [format "die %.2f x %.2f um, notch from (%.2f, %.2f), L area %.0f um2 for %.0f um2 of cells and %.0f um2 of macros" \
-    $die_width $die_height $notch_x $notch_y \
-    [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}] $cell_area $macro_area]
+set l_area [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]
+puts [format "die %.2f x %.2f um, notch from (%.2f, %.2f), L area %.0f um2 for %.0f um2 of cells and %.0f um2 of macros (%.1f%%)" \
+    $die_width $die_height $notch_x $notch_y $l_area $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 
 # Notch
 # Rows stop short of the notch, so that taps and cells see an L. The blockage and the

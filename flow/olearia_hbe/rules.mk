@@ -26,7 +26,7 @@ $(TOP)/synth.v: $(TOP_RTL) flow/olearia_hbe/config.mk flow/olearia_hbe/synth_bla
 
 # The floorplan and the grid need only the partition's abstract; placement times with its views.
 $(TOP)/floorplan.odb: $(TOP)/synth.v flow/olearia_hbe/floorplan.tcl flow/olearia_hbe/scan_swap.tcl $(TOP_TCL) \
-  $(CHAN)/views/hbe_chan.lef
+  $(CHAN)/views/hbe_chan.lef $(call settings,$(TOP)/settings/floorplan,TOP_DIE_WIDTH TOP_DIE_HEIGHT)
 	$(call run_stage,$(OPENROAD) flow/olearia_hbe/floorplan.tcl)
 
 # The bump feed points that the grid stage writes are committed as signoff/olearia_hbe.power.toml,

@@ -1,5 +1,10 @@
 # Top-level back-end settings, by stage
 
+# Floorplan
+# The L's bounding box in um, fixed at the RTL freeze's outline (126,252 um2)
+export TOP_DIE_WIDTH = 354.24
+export TOP_DIE_HEIGHT = 356.40
+
 # Clock trees
 # Clock wire RC for the estimates before routing, in kohm/um and fF/um, as for the partition.
 export TOP_CLOCK_WIRE_RC = 0.0193 0.12
