@@ -211,6 +211,7 @@ ci-flow: $(CHAN)/stitched.odb
 
 # Top level (olearia_hbe)
 -include flow/olearia_hbe/rules.mk
+include flow/handoff.mk
 
 # Project checks of what signoff does not measure
 include scripts/checks.mk
