@@ -160,14 +160,13 @@ if {$mode eq "func"} {
   # one of them, so it is held at 0 like scan_en.
   set_case_analysis 0 [get_ports {scan_in[*]}]
 
-  # Each chain ends on a flop of one functional clock, found from the netlist. Nothing samples
-  # scan_out at speed in this mode, so it only has to reach the pin within one cycle of that
-  # clock, which keeps the endpoint constrained. The lanes' chains start up to 300 um from the
-  # south edge, and a share of the period outside would not leave room for that route.
+  # Each chain ends on a flop of one functional clock, found from the netlist. Each scan_out gets
+  # 40% of that clock's period outside, as the partition's scan outputs do.
   foreach port [get_ports {scan_out[*]}] {
     set clock [launch_clock $port]
     if {$clock eq ""} continue
-    set_output_delay {*}[at_mean_arrival $clock] -max 0 $port
+    set outside [expr {0.4 * [get_property [get_clocks $clock] period]}]
+    set_output_delay {*}[at_mean_arrival $clock] -max $outside $port
     set_output_delay {*}[at_mean_arrival $clock] -min 0 $port
   }
 

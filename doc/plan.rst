@@ -471,6 +471,64 @@ escapes.
 At these sizes the L holds 20,736 um2 of partitions, 22,344 um2 of map SRAMs and about 1,600 to 2,000 um2 of top
 cells, which is 50.0 to 50.5%. As with the partition, the first synthesis resets the outline for 52%.
 
+Map read path
+~~~~~~~~~~~~~
+
+The four SRAM columns face two pin channels, 20.3 um wide: the west channel between columns 0 and 1 (SRAMs 0 to 3)
+at x = 212 to 232 um and the east channel between columns 2 and 3 (SRAMs 4 to 7) at x = 299 to 319 um. Columns 1
+and 2 stand back to back, so every signal between the channels crosses 66.5 um of SRAM on M5 to M7 (the SRAMs block
+M1 to M4). The channel centres are 87 um apart.
+
+Synthesis builds the 8:1 read mux as one AND-OR chain over all eight SRAMs, with each select bit in four one-hot
+copies. Of the 12,400 gates that SRAM read data reaches before the next register, only 262 see one channel's data
+alone (a trace of the T4 netlist), so the mux cannot be held in the channels by region. In run T4 the placer put most of it, with the M3 registers, in the west channel. The east
+channel's read data then ran 80 to 120 um from the SRAM pins with no repeater (one ``rd_out`` pin drove 105 fF), and
+the select and write-data trees spanned both channels, which gave 935 ps of slew and a setup miss of 249 ps at SS.
+
+We keep the mux where the placer puts it and buffer the crossings instead:
+
+* every SRAM output that reaches a gate outside its own channel gets a buffer beside its pin, so a cell and not the
+  SRAM pin drives the crossing;
+* every other net whose driver stands outside a channel and which has two or more loads in it (SRAM inputs or gates)
+  gets one buffer in that channel for those loads, so one wire crosses instead of a tree over both channels;
+* electrical repair then sets a maximum wire length, which places repeaters on the long runs.
+
+The repeater spacing follows from the layer RC of the kit's extraction table and the buffer that repair uses most,
+BUFx6f (1.08 kohm output resistance, 19.3 ps intrinsic delay and 1.12 fF input at SS, read off its table). A
+repeated line has its least delay per length at L = sqrt(2 (t + R C) / (r c)):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 20
+
+   * - Layer
+     - r (ohm/um)
+     - c (fF/um)
+     - spacing L (um)
+   * - M2
+     - 46.2
+     - 0.185
+     - 69
+   * - M3
+     - 36.3
+     - 0.154
+     - 86
+   * - M5
+     - 19.3
+     - 0.172
+     - 111
+   * - M6
+     - 11.9
+     - 0.176
+     - 140
+
+Repair takes one length for all layers, and the nets inside the channels run on M2 to M5, so we set 80 um, close to
+the M3 figure. A crossing on M6 repeated at 80 um instead of 140 um loses less than 5 ps.
+
+The core_clk trunk uses BUFx16f in SLVT on M6 and M7, where the same formula gives about 130 um (t + R C of about
+16 ps against r c of 1.8e-3 ps/um2 on M7). Run T4 repeated it every 90 um, one stage more than needed on its 200 um
+root run.
+
 Pins
 ~~~~
 

@@ -18,21 +18,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
-# A driver that takes over the given loads of a net, on a net of its own
-proc buffer_loads {net iterms master name x y} {
-  set driver [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set output [odb::dbNet_create $::block ${name}_net]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$driver findITerm A] connect $net
-  [$driver findITerm Y] connect $output
-  $driver setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $driver setPlacementStatus PLACED
-  return $driver
-}
-
 set partitions {}
 set rams {}
 foreach inst [$block getInsts] {
@@ -57,6 +42,16 @@ foreach iterm $partition_pins {
   }
   $iterm disconnect
 }
+# The tree builder repairs the test_clk net too, so the partitions' test_clk pins come off it
+# here and join their trunk below.
+set test_port_net [[$block findBTerm test_clk] getNet]
+set test_pins [lmap inst $partitions {$inst findITerm test_clk}]
+foreach iterm $test_pins {
+  if {[$iterm getNet] ne $test_port_net} {
+    error "olearia_hbe cts: [[$iterm getInst] getName]/test_clk is not on the test_clk pin"
+  }
+  $iterm disconnect
+}
 set ram_pins [lmap inst $rams {$inst findITerm clk}]
 foreach iterm $ram_pins {
   if {[$iterm getNet] ne $core_net} {
@@ -73,6 +68,9 @@ foreach lane {0 1 2 3} {
 }
 clock_tree_synthesis -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_CTS_BUFFERS) \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+source $::env(HBE_ROOT)/flow/olearia_hbe/map_channels.tcl
+map_channel_clock_buffers $::env(TOP_CTS_CHANNEL_BUFFER)
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -99,7 +97,6 @@ set core_pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set core_pin_x [um [expr {([$core_pin_box xMin] + [$core_pin_box xMax]) / 2}]]
 set core_pin_y [um [$core_pin_box yMax]]
 set trunk_x [expr {[um [lindex [[lindex $partition_pins 0] getAvgXY] 1]] + $::env(TOP_TRUNK_OFFSET)}]
-set pin_ys [lmap iterm $partition_pins {um [lindex [$iterm getAvgXY] 2]}]
 
 proc trunk_driver {name input x y} {
   set driver [odb::dbInst_create $::block [$::db findMaster $::env(TOP_TRUNK_BUFFER)] $name]
@@ -112,11 +109,13 @@ proc trunk_driver {name input x y} {
   return $driver
 }
 
-# Repeaters at most TOP_TRUNK_STEP um apart along an L-shaped run, x first, from a net to a point.
-# Returns the net that reaches the point.
-proc trunk_run {name net x0 y0 x1 y1} {
+# Repeaters at most TOP_TRUNK_STEP um apart along an L-shaped run, x first, from a net to a point,
+# or exactly count of them where given. Returns the net that reaches the point.
+proc trunk_run {name net x0 y0 x1 y1 {count ""}} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {int(ceil($length / $::env(TOP_TRUNK_STEP))) - 1}]
+  if {$count eq ""} {
+    set count [expr {int(ceil($length / $::env(TOP_TRUNK_STEP))) - 1}]
+  }
   for {set k 1} {$k <= $count} {incr k} {
     set along [expr {$length * $k / ($count + 1.0)}]
     set run_x [expr {abs($x1 - $x0)}]
@@ -132,22 +131,44 @@ proc trunk_run {name net x0 y0 x1 y1} {
   return $net
 }
 
-set trunk_nets {}
-set root_y [expr {$core_pin_y + 2.0}]
-set root [trunk_driver u_core_trunk_root $core_port_net $core_pin_x $root_y]
-set middle_y [expr {([lindex $pin_ys 1] + [lindex $pin_ys 2]) / 2.0}]
-set middle_input [trunk_run u_core_trunk_root [[$root findITerm Y] getNet] $core_pin_x $root_y $trunk_x $middle_y]
-set middle [trunk_driver u_core_trunk_middle $middle_input $trunk_x $middle_y]
-set drivers {}
-foreach {low high} {0 1 2 3} {
-  set branch_y [expr {([lindex $pin_ys $low] + [lindex $pin_ys $high]) / 2.0}]
-  set branch_input [trunk_run u_core_trunk_middle$low [[$middle findITerm Y] getNet] $trunk_x $middle_y $trunk_x $branch_y]
-  set branch [trunk_driver u_core_trunk_branch$low $branch_input $trunk_x $branch_y]
-  foreach k [list $low $high] {
-    [lindex $partition_pins $k] connect [[$branch findITerm Y] getNet]
+# One trunk from a pin's net to the four partition pins. The root run takes root_count repeaters
+# where given. Returns the branch drivers.
+proc build_trunk {prefix port_net pin_x pin_y x pins {root_count ""}} {
+  set ys [lmap iterm $pins {um [lindex [$iterm getAvgXY] 2]}]
+  set root_y [expr {$pin_y + 2.0}]
+  set root [trunk_driver ${prefix}_root $port_net $pin_x $root_y]
+  set middle_y [expr {([lindex $ys 1] + [lindex $ys 2]) / 2.0}]
+  set middle_input [trunk_run ${prefix}_root [[$root findITerm Y] getNet] $pin_x $root_y $x $middle_y $root_count]
+  set middle [trunk_driver ${prefix}_middle $middle_input $x $middle_y]
+  set branches {}
+  foreach {low high} {0 1 2 3} {
+    set branch_y [expr {([lindex $ys $low] + [lindex $ys $high]) / 2.0}]
+    set branch_input [trunk_run ${prefix}_middle$low [[$middle findITerm Y] getNet] $x $middle_y $x $branch_y]
+    set branch [trunk_driver ${prefix}_branch$low $branch_input $x $branch_y]
+    foreach k [list $low $high] {
+      [lindex $pins $k] connect [[$branch findITerm Y] getNet]
+    }
+    lappend branches $branch
   }
-  lappend drivers $branch
+  return $branches
 }
+
+set trunk_nets {}
+set drivers [build_trunk u_core_trunk $core_port_net $core_pin_x $core_pin_y $trunk_x $partition_pins]
+set core_root_count [llength [lmap inst [$block getInsts] {
+  expr {[string match u_core_trunk_root_repeater* [$inst getName]] ? $inst : [continue]}
+}]]
+
+# test_clk trunk to the partitions
+# In shift the partitions' test_clk pins must arrive as their core_clk pins do in func, or the
+# partitions launch ahead of the top's tree (run T4: shift hold down to -149 ps). The test trunk
+# copies the core trunk from the test_clk pin: as many repeaters on its root run, the same middle
+# and branch drivers beside the core trunk's, and the branch sizes chosen below for the core.
+set test_pin_box [[lindex [[$block findBTerm test_clk] getBPins] 0] getBBox]
+set test_pin_x [um [expr {([$test_pin_box xMin] + [$test_pin_box xMax]) / 2}]]
+set test_pin_y [um [$test_pin_box yMax]]
+set test_x [expr {$trunk_x + $::env(TOP_TEST_TRUNK_SPACING)}]
+set test_drivers [build_trunk u_test_trunk $test_port_net $test_pin_x $test_pin_y $test_x $test_pins $core_root_count]
 
 # Top tree delay
 # The partitions' pins sit at the end of a trunk several buffers long, so the top's registers are
@@ -170,17 +191,9 @@ set tree_loads [lmap iterm [$core_net getITerms] {expr {[$iterm isInputSignal] ?
 set delay_stages 0
 while {[partition_mean] - [register_mean core_clk] > $::env(TOP_TRUNK_LEAD) && $delay_stages < 12} {
   incr delay_stages
-  set stage [odb::dbInst_create $block [$db findMaster $::env(TOP_TREE_DELAY_BUFFER)] u_core_tree_delay$delay_stages]
-  set stage_net [odb::dbNet_create $block u_core_tree_delay${delay_stages}_net]
-  foreach iterm $tree_loads {
-    $iterm disconnect
-    $iterm connect $stage_net
-  }
-  [$stage findITerm A] connect $core_net
-  [$stage findITerm Y] connect $stage_net
-  $stage setLocation [expr {$mux_x + round(1.0 * $delay_stages * $dbu)}] [expr {$mux_y + round(2.16 * $dbu)}]
-  $stage setPlacementStatus PLACED
-  set core_net $stage_net
+  set stage [buffer_loads $core_net $tree_loads [$db findMaster $::env(TOP_TREE_DELAY_BUFFER)] \
+    u_core_tree_delay$delay_stages [expr {$mux_x + round(1.0 * $delay_stages * $dbu)}] [expr {$mux_y + round(2.16 * $dbu)}]]
+  set core_net [[$stage findITerm Y] getNet]
   detailed_placement
   estimate_parasitics -placement
 }
@@ -293,6 +306,10 @@ foreach driver $drivers {
     [$driver getName] [pin_mean $driver] $pin_target [lindex $best 1]]
 }
 
+foreach driver $drivers test_driver $test_drivers {
+  $test_driver swapMaster [$driver getMaster]
+}
+
 # Trunk wiring with double spacing
 # The kit's width tables allow no double width on M4 to M7, so the rule doubles the spacing only.
 create_ndr -name core_trunk -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
@@ -302,12 +319,19 @@ foreach net $trunk_nets {
 
 detailed_placement
 check_placement -verbose
-set_dont_touch [get_cells {u_core_trunk_* u_core_tree_delay*}]
+set_dont_touch [get_cells {u_core_trunk_* u_test_trunk_* u_core_tree_delay*}]
 set_propagated_clock [all_clocks]
 foreach iterm [concat $ram_pins $partition_pins] {
   set pin [get_pins [$iterm getName /]]
   if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0} {
     error "olearia_hbe cts: [get_full_name $pin] has no core_clk"
+  }
+}
+# test_clk is held low in func, so the test trunk is checked by its drivers.
+foreach iterm $test_pins {
+  set source [[[$iterm getNet] getFirstOutput] getInst]
+  if {![string match u_test_trunk_branch* [$source getName]]} {
+    error "olearia_hbe cts: [[$iterm getInst] getName]/test_clk is driven by [$source getName]"
   }
 }
 save_stage cts

@@ -13,14 +13,22 @@ if {$::env(HBE_STEP) eq "global"} {
   set dbu [$block getDbUnitsPerMicron]
 
   # Port buffers
-  # buffer_ports leaves out the inputs under case analysis, so test_mode and scan_en get theirs
-  # by hand. They switch in shift mode.
+  # buffer_ports leaves out the inputs under case analysis, so test_mode, scan_en and the scan_in
+  # ports that reach the partitions get theirs by hand. They switch in shift mode.
   buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-  foreach name {test_mode scan_en} {
-    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set held_inputs {test_mode scan_en}
+  for {set bit 0} {$bit < 24} {incr bit} {
+    set port [$block findBTerm "scan_in\[$bit\]"]
+    if {[$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]]} { lappend held_inputs "scan_in\[$bit\]" }
+  }
+  foreach name $held_inputs {
+    set port [$block findBTerm $name]
+    set box [[lindex [$port getBPins] 0] getBBox]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 1.0}]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -location $location \
-      -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+    set base [string map {[ _ ] {}} $name]
+    set load [get_pins [[lindex [[$port getNet] getITerms] 0] getName /]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $load] -location $location \
+      -buffer_name ${base}_port_buffer -net_name ${base}_buffered
   }
 
   # Global placement
@@ -32,12 +40,15 @@ if {$::env(HBE_STEP) eq "global"} {
     repair_tie_fanout -separation 1 [lindex [get_lib_pins */$tie] 0]
   }
 
-  # Electrical repair
+  # Channel buffers on the nets into the SRAM channels, then electrical repair
   # repair_design leaves nets under case analysis alone, so test_mode and scan_en are released
-  # while it runs. Otherwise the scan enable reaches every SE pin on one unbuffered net.
+  # while it runs. Otherwise the scan enable reaches every SE pin on one unbuffered net. The
+  # maximum wire length is derived in the plan (Map read path).
+  source $::env(HBE_ROOT)/flow/olearia_hbe/map_channels.tcl
+  map_channel_buffers $::env(TOP_CHANNEL_BUFFER)
   estimate_parasitics -placement
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design
+  repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   save_stage repair_design
 
@@ -56,7 +67,7 @@ if {$::env(HBE_STEP) eq "global"} {
 
   # The new SI nets and scan port buffers carry their first loads here.
   estimate_parasitics -placement
-  repair_design
+  repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 
   # Timing repair
   # Before the tree the worst core_clk paths are the map's read mux select, which reaches the

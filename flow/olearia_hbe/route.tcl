@@ -14,7 +14,7 @@ if {$::env(HBE_STEP) eq "global"} {
   set ::clock_tree_built 1
   read_constraints func
   set_dont_use $::env(TOP_DONT_USE)
-  set_dont_touch [get_cells {u_core_trunk_* u_core_tree_delay* u_map_ram_clock*}]
+  set_dont_touch [get_cells {u_core_trunk_* u_test_trunk_* u_core_tree_delay* u_map_ram_clock*}]
 
   global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
   # The kit's technology LEF has no antenna rules, so this is expected to find nothing.
@@ -24,7 +24,7 @@ if {$::env(HBE_STEP) eq "global"} {
   estimate_parasitics -global_routing
   stage_summary grt_before_repair
   global_route -start_incremental
-  repair_design
+  repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 20
   detailed_placement

@@ -35,11 +35,13 @@ $(TOP)/pdn.odb: $(TOP)/floorplan.odb flow/olearia_hbe/pdn.tcl $(TOP_TCL)
 	$(call run_stage,$(OPENROAD) flow/olearia_hbe/pdn.tcl && \
 	  cmp $(TOP)/power_sources.toml signoff/olearia_hbe.power.toml)
 
-$(TOP)/stitched.odb: $(TOP)/pdn.odb flow/olearia_hbe/place.tcl flow/olearia_hbe/scan_stitch.tcl $(TOP_TCL) \
-  $(CHAN_VIEWS)
+$(TOP)/stitched.odb: $(TOP)/pdn.odb flow/olearia_hbe/place.tcl flow/olearia_hbe/scan_stitch.tcl \
+  flow/olearia_hbe/map_channels.tcl $(TOP_TCL) $(CHAN_VIEWS) \
+  $(call settings,$(TOP)/settings/place,TOP_CHANNEL_BUFFER TOP_MAX_WIRE_LENGTH)
 	$(call run_stage,HBE_STEP=global $(OPENROAD) flow/olearia_hbe/place.tcl)
 
-$(TOP)/placed.odb: $(TOP)/stitched.odb flow/olearia_hbe/place.tcl $(TOP_TCL)
+$(TOP)/placed.odb: $(TOP)/stitched.odb flow/olearia_hbe/place.tcl $(TOP_TCL) \
+  $(call settings,$(TOP)/settings/place,TOP_CHANNEL_BUFFER TOP_MAX_WIRE_LENGTH)
 	$(call run_stage,HBE_STEP=detail $(OPENROAD) flow/olearia_hbe/place.tcl)
 
 # Map, aligner, handshake, registers, stream stages, baseline registers, cell index and AHB slave
@@ -63,14 +65,15 @@ $(TOP)/%: export TOP_THREADS := $(TOP_THREADS)
 $(TOP)/%: export HBE_CLOCK_WIRE_RC = $(TOP_CLOCK_WIRE_RC)
 $(TOP)/%: export HBE_MACRO_LIBS_TT = $(KIT)/lib/NLDM/fakeram7_256x256.lib $(CHAN)/views/hbe_chan_TT.lib
 
-$(TOP)/cts.odb: $(TOP)/placed.odb flow/olearia_hbe/cts.tcl $(TOP_TCL) $(CHAN_VIEWS) \
+$(TOP)/cts.odb: $(TOP)/placed.odb flow/olearia_hbe/cts.tcl flow/olearia_hbe/map_channels.tcl $(TOP_TCL) $(CHAN_VIEWS) \
   $(call settings,$(TOP)/settings/cts,TOP_DONT_USE TOP_CLOCK_WIRE_RC TOP_CTS_ROOT_BUFFER \
-    TOP_CTS_BUFFERS TOP_TRUNK_OFFSET TOP_TRUNK_BUFFER TOP_TRUNK_STEP TOP_TRUNK_LEAD TOP_TREE_DELAY_BUFFER TOP_TRUNK_SIZES TOP_SRAM_CLOCK_LEAD \
+    TOP_CTS_BUFFERS TOP_CTS_CHANNEL_BUFFER TOP_TRUNK_OFFSET TOP_TEST_TRUNK_SPACING TOP_TRUNK_BUFFER TOP_TRUNK_STEP TOP_TRUNK_LEAD TOP_TREE_DELAY_BUFFER TOP_TRUNK_SIZES TOP_SRAM_CLOCK_LEAD \
     TOP_SRAM_DRIVER_DELAY TOP_SRAM_CLOCK_BUFFER TOP_CHAN_CORE_INSERTION)
 	$(call run_stage,$(TOP_OPENROAD) flow/olearia_hbe/cts.tcl)
 
 $(TOP)/post_cts.odb: $(TOP)/cts.odb flow/olearia_hbe/post_cts.tcl $(TOP_BACKEND_TCL) \
-  $(call settings,$(TOP)/settings/post_cts,TOP_DONT_USE TOP_CLOCK_WIRE_RC TOP_SETUP_MARGIN TOP_HOLD_MARGIN)
+  $(call settings,$(TOP)/settings/post_cts,TOP_DONT_USE TOP_CLOCK_WIRE_RC TOP_SETUP_MARGIN TOP_HOLD_MARGIN \
+    TOP_MAX_WIRE_LENGTH)
 	$(call run_stage,$(TOP_OPENROAD) flow/olearia_hbe/post_cts.tcl)
 
 $(TOP)/scan_hold.odb: $(TOP)/post_cts.odb flow/olearia_hbe/scan_hold.tcl $(TOP_BACKEND_TCL) \
@@ -78,7 +81,8 @@ $(TOP)/scan_hold.odb: $(TOP)/post_cts.odb flow/olearia_hbe/scan_hold.tcl $(TOP_B
 	$(call run_stage,$(TOP_OPENROAD) flow/olearia_hbe/scan_hold.tcl)
 
 $(TOP)/grt.odb: $(TOP)/scan_hold.odb flow/olearia_hbe/route.tcl $(TOP_BACKEND_TCL) \
-  $(call settings,$(TOP)/settings/grt,TOP_DONT_USE TOP_ROUTE_ADJUSTMENT TOP_SETUP_MARGIN TOP_HOLD_MARGIN)
+  $(call settings,$(TOP)/settings/grt,TOP_DONT_USE TOP_ROUTE_ADJUSTMENT TOP_SETUP_MARGIN TOP_HOLD_MARGIN \
+    TOP_MAX_WIRE_LENGTH)
 	$(call run_stage,HBE_STEP=global $(TOP_OPENROAD) flow/olearia_hbe/route.tcl)
 
 $(TOP)/route.odb: $(TOP)/grt.odb flow/olearia_hbe/route.tcl $(TOP_TCL) \

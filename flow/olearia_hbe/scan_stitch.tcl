@@ -103,10 +103,30 @@ proc output_net {inst} {
 }
 
 # Stitch
+# The flop nearest the scan_out pin moves to the end of its chain, so that the func budget of the
+# pin covers a short route. The shift path to it is timed on the test clock's long period.
+proc last_beside {order port crossing_flops} {
+    set box [[lindex [[[ord::get_db_block] findBTerm "scan_out\[$port\]"] getBPins] 0] getBBox]
+    set best ""
+    set best_distance 0
+    foreach inst $order {
+        if {[dict exists $crossing_flops $inst]} continue
+        lassign [center $inst] x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    set index [lsearch -exact $order $best]
+    return [concat [lreplace $order $index $index] [list $best]]
+}
+
 set chain_index 0
 foreach chain $chains {
     lassign $chain clock start order
     set port [expr {$first_port + $chain_index}]
+    set order [last_beside $order $port $crossing_flops]
     set previous [[[port_buffer "scan_in\[$port\]"] findITerm Y] getNet]
     foreach inst $order {
         [$inst findITerm SI] connect $previous

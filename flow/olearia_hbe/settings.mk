@@ -5,15 +5,23 @@
 export TOP_DIE_WIDTH = 354.24
 export TOP_DIE_HEIGHT = 356.40
 
+# Placement and electrical repair
+# TOP_MAX_WIRE_LENGTH (um) is the repeater spacing derived in the plan (Map read path).
+export TOP_CHANNEL_BUFFER = BUFx4_ASAP7_75t_R
+export TOP_MAX_WIRE_LENGTH = 80
+
 # Clock trees
 # Clock wire RC for the estimates before routing, in kohm/um and fF/um, as for the partition.
 export TOP_CLOCK_WIRE_RC = 0.0193 0.12
 export TOP_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export TOP_CTS_CHANNEL_BUFFER = BUFx12f_ASAP7_75t_L
 # The trunk's partition drivers stand TOP_TRUNK_OFFSET um east of the partitions' core_clk pins.
 export TOP_TRUNK_OFFSET = 6.0
+# The test_clk trunk runs TOP_TEST_TRUNK_SPACING um east of the core_clk trunk.
+export TOP_TEST_TRUNK_SPACING = 3.0
 export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
-export TOP_TRUNK_STEP = 90
+export TOP_TRUNK_STEP = 130
 export TOP_TRUNK_LEAD = 40
 export TOP_TREE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export TOP_TRUNK_SIZES = $(foreach x,4 6f 8 12f 16f 24,BUFx$(x)_ASAP7_75t_SL)
