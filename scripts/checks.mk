@@ -42,9 +42,22 @@ check-channels: $(BUILD)/olearia_hbe/floorplan.odb
 	$(CHECK_OPENROAD_PYTHON) scripts/channel_width.py --db $< $(CHECK_ARGS)
 
 # Flat timing and clock report of the top with its four partitions, in sta
-# The inputs default to the signoff layouts and parasitics of both levels. FLAT_TOP_NETLIST,
-# FLAT_TOP_SPEF, FLAT_CHAN_NETLIST and FLAT_CHAN_SPEF name others, and FLAT_TOP_SPEF= times the
-# top without wires, before it is routed.
-.PHONY: flat-timing
+# The inputs are the routed netlists and parasitics of both levels. FLAT_TOP_SPEF can name
+# signoff's per-corner SPEF as build/signoff/olearia_hbe/parasitics/CORNER.spef, and
+# FLAT_TOP_SPEF= times the top without wires, before it is routed. The netlists are not
+# prerequisites, so neither target starts a back-end run, and a missing input fails it.
+FLAT_TOP_NETLIST ?= $(BUILD)/olearia_hbe/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/olearia_hbe/final.spef
+FLAT_CHAN_NETLIST ?= $(BUILD)/hbe_chan/final.v
+FLAT_CHAN_SPEF ?= $(BUILD)/hbe_chan/final.spef
+FLAT_STA := FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_CHAN_NETLIST=$(FLAT_CHAN_NETLIST) FLAT_CHAN_SPEF=$(FLAT_CHAN_SPEF) \
+  sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing capture-report
 flat-timing:
-	sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+	FLAT_OUTPUT=$(BUILD)/flat $(FLAT_STA)
+
+# Per-lane capture report at SS and FF, in $(CHECKS)/capture_report_SS.txt and _FF.txt
+capture-report:
+	FLAT_REPORT=capture FLAT_OUTPUT=$(CHECKS) $(FLAT_STA)

@@ -1,7 +1,20 @@
-# Flat timing and clock report of olearia_hbe with its four hbe_chan copies, in OpenSTA
+# Flat timing, clock report and per-lane capture report of olearia_hbe with its four hbe_chan copies, in OpenSTA
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set flat_dir [file join $root build flat]
+
+# FLAT_REPORT=capture writes the per-lane capture tables of func mode instead of the whole-block
+# report, and FLAT_OUTPUT names another folder for either.
+set report [expr {[info exists ::env(FLAT_REPORT)] ? $::env(FLAT_REPORT) : "flat"}]
+if {$report ni {flat capture}} {
+  puts "flat timing: FLAT_REPORT must be flat or capture, not $report"
+  exit 2
+}
+if {[info exists ::env(FLAT_OUTPUT)]} {
+  set output_dir [file normalize $::env(FLAT_OUTPUT)]
+} else {
+  set output_dir [file join $root build [expr {$report eq "flat" ? "flat" : "checks"}]]
+}
+set title [expr {$report eq "flat" ? "flat timing" : "capture report"}]
 
 # Limits in ps
 # FLAT_LIMITS ("name value ...") can tighten a limit for a trial, never loosen one.
@@ -29,54 +42,77 @@ if {[info exists ::env(FLAT_LIMITS)]} {
   }
 }
 
+# Session folder and the tag of its lines
+proc session_dir {mode corner} {
+  if {$::report eq "flat"} {
+    return [file join $::output_dir $mode $corner]
+  }
+  return [file join $::output_dir capture $corner]
+}
+
+proc session_tag {mode corner} {
+  return [expr {$::report eq "flat" ? "$mode $corner" : "capture $corner"}]
+}
+
+# Receive window in ps
+# Data is valid at the block pins from 720 ps before to 560 ps after the rising rx_clk edge at the
+# same pins. The top SDC gives that as input delays of 880 and 560 ps, and every lane path is held
+# to them.
+set window_before 720.0
+set window_after 560.0
+
 # One session for each mode and corner
 # Without FLAT_MODE and FLAT_CORNER the script runs itself once for each pair, so that each
 # corner is timed alone, and fails if any session fails or prints no verdict.
 if {![info exists ::env(FLAT_MODE)] && ![info exists ::env(FLAT_CORNER)]} {
-  file mkdir $flat_dir
-  set report [open [file join $flat_dir report.txt] w]
+  file mkdir $output_dir
+  set summary [open [file join $output_dir [expr {$report eq "flat" ? "report.txt" : "capture_report.txt"}]] w]
   set failed 0
-  foreach mode {func shift} {
-    foreach corner {SS FF} {
-      set ::env(FLAT_MODE) $mode
-      set ::env(FLAT_CORNER) $corner
-      set started [clock seconds]
-      set status [catch {exec timeout 7200 sta -no_init -no_splash -threads 4 -exit [info script] 2>@1} output]
-      set session_dir [file join $flat_dir $mode $corner]
-      file mkdir $session_dir
-      set log [open [file join $session_dir sta.log] w]
-      puts $log $output
-      close $log
-      set lines [lsearch -all -inline -regexp [split $output \n] "^$mode $corner: "]
-      if {![regexp -line "^$mode $corner: (PASS|FAIL)$" $output]} {
-        lappend lines {*}[lrange [split [string trim $output] \n] end-9 end]
-        lappend lines "$mode $corner: no verdict, see [file join $session_dir sta.log]"
-        set failed 1
-      } elseif {$status || ![regexp -line "^$mode $corner: PASS$" $output]} {
-        set failed 1
-      }
-      lappend lines "$mode $corner: [expr {[clock seconds] - $started}] s"
-      puts [join $lines \n]
-      puts $report [join $lines \n]
-      flush stdout
+  set sessions [expr {$report eq "flat" ? {func SS func FF shift SS shift FF} : {func SS func FF}}]
+  foreach {mode corner} $sessions {
+    set ::env(FLAT_MODE) $mode
+    set ::env(FLAT_CORNER) $corner
+    set tag [session_tag $mode $corner]
+    set started [clock seconds]
+    set status [catch {exec timeout 7200 sta -no_init -no_splash -threads 4 -exit [info script] 2>@1} output]
+    set session_dir [session_dir $mode $corner]
+    file mkdir $session_dir
+    set log [open [file join $session_dir sta.log] w]
+    puts $log $output
+    close $log
+    set lines [lsearch -all -inline -regexp [split $output \n] "^$tag: "]
+    if {![regexp -line "^$tag: (PASS|FAIL)$" $output]} {
+      lappend lines {*}[lrange [split [string trim $output] \n] end-9 end]
+      lappend lines "$tag: no verdict, see [file join $session_dir sta.log]"
+      set failed 1
+    } elseif {$status || ![regexp -line "^$tag: PASS$" $output]} {
+      set failed 1
     }
+    lappend lines "$tag: [expr {[clock seconds] - $started}] s"
+    puts [join $lines \n]
+    puts $summary [join $lines \n]
+    flush stdout
   }
-  set verdict [expr {$failed ? "flat timing: FAIL" : "flat timing: PASS"}]
+  set verdict [expr {$failed ? "$title: FAIL" : "$title: PASS"}]
   puts $verdict
-  puts $report $verdict
-  close $report
+  puts $summary $verdict
+  close $summary
   exit $failed
 }
 
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : ""}]
 set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : ""}]
-set tag "$mode $corner"
-if {$mode ni {func shift} || $corner ni {SS FF}} {
-  puts "$tag: FLAT_MODE must be func or shift and FLAT_CORNER SS or FF"
+set tag [session_tag $mode $corner]
+if {$mode ni {func shift} || $corner ni {SS FF} || ($report eq "capture" && $mode ne "func")} {
+  puts "$tag: FLAT_MODE must be func or shift (func for the capture report) and FLAT_CORNER SS or FF"
   puts "$tag: FAIL"
   exit 1
 }
 set failures {}
+set rows {}
+if {$report eq "capture"} {
+  file delete [file join $output_dir capture_report_$corner.txt]
+}
 
 proc check {name value op limit {unit ps}} {
   if {!([expr [list $value $op $limit]])} {
@@ -119,10 +155,17 @@ proc clock_pin {cell} {
   error "no clock pin on [get_full_name $cell]"
 }
 
-# Arrival at the lane port and at D, and the slack, of the worst path from the lane's ports. The
+proc digest {path} {
+  if {$path eq "" || [catch {exec sha256sum $path} sum]} {
+    return "-"
+  }
+  return [string range $sum 0 11]
+}
+
+# Arrival at the lane port and at D, and the slack, of the worst path from the port to D. The
 # points are read at once, because the next search frees them.
-proc lane_path {ports pin side} {
-  set path [lindex [find_timing_paths -from $ports -to $pin -path_delay $side] 0]
+proc lane_path {port pin side} {
+  set path [lindex [find_timing_paths -from $port -to $pin -path_delay $side] 0]
   if {$path eq ""} {
     error "no lane path to [get_full_name $pin]"
   }
@@ -134,12 +177,14 @@ proc lane_path {ports pin side} {
 if {[catch {
 
   # Inputs
-  # A path may hold CORNER, and an empty FLAT_TOP_SPEF means that the top has no parasitics yet.
+  # The kit has one set of extraction rules, so one SPEF of each level serves both corners. A path
+  # may hold CORNER for per-corner parasitics (signoff's, for example), and an empty FLAT_TOP_SPEF
+  # means that the top has no parasitics yet.
   set inputs {
-    FLAT_TOP_NETLIST build/signoff/olearia_hbe/layout/final.v
-    FLAT_TOP_SPEF build/signoff/olearia_hbe/parasitics/CORNER.spef
-    FLAT_CHAN_NETLIST build/signoff/hbe_chan/layout/final.v
-    FLAT_CHAN_SPEF build/signoff/hbe_chan/parasitics/CORNER.spef
+    FLAT_TOP_NETLIST build/olearia_hbe/final.v
+    FLAT_TOP_SPEF build/olearia_hbe/final.spef
+    FLAT_CHAN_NETLIST build/hbe_chan/final.v
+    FLAT_CHAN_SPEF build/hbe_chan/final.spef
   }
   dict for {name default} $inputs {
     set path [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -155,7 +200,7 @@ if {[catch {
   }
   puts "$tag: top $FLAT_TOP_NETLIST"
   puts "$tag: partition $FLAT_CHAN_NETLIST with $FLAT_CHAN_SPEF"
-  set session_dir [file join $flat_dir $mode $corner]
+  set session_dir [session_dir $mode $corner]
   file mkdir $session_dir
 
   # Liberty
@@ -251,7 +296,42 @@ if {[catch {
   if {[llength [warnings $output]]} {
     error "constraints: [lindex [warnings $output] 0]"
   }
+
+  # Partition pin clocks
+  # The top SDC creates the other mode's clocks on the partitions' own pins for their timing
+  # views. In the flat netlist they run on through the partition's test clock mux, because
+  # OpenSTA builds its clock network without regard to case analysis, and every partition
+  # register would sit on two clocks. They are removed before set_propagated_clock, because that
+  # command rebuilds the clock network and delete_clock alone does not.
+  set partition_pins {}
+  foreach pin [get_pins -of_objects [get_cells {u_chan0 u_chan1 u_chan2 u_chan3}]] {
+    dict set partition_pins [get_full_name $pin] 1
+  }
+  set removed {}
+  foreach clock [all_clocks] {
+    set sources [lmap pin [get_property $clock sources] { get_full_name $pin }]
+    set on_partitions [lmap name $sources { dict exists $partition_pins $name }]
+    if {[llength $sources] && 0 ni $on_partitions} {
+      lappend removed [get_name $clock]
+      delete_clock $clock
+    }
+  }
+  puts "$tag: clocks on the partitions' pins removed: [expr {[llength $removed] ? $removed : "none"}]"
   set_propagated_clock [all_clocks]
+
+  # Test clock muxes
+  # With test_mode under case analysis each mux passes one clock, core_clk and rx_clk in func and
+  # test_clk in shift.
+  for {set lane 0} {$lane < 4} {incr lane} {
+    foreach {mux func_clock} [list u_core_clock_mux core_clk u_rx_clock_mux rx_clk$lane] {
+      set expected [expr {$mode eq "func" ? $func_clock : "test_clk"}]
+      set pin [get_pins u_chan$lane/$mux/u_mux/Y]
+      set clocks [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
+      if {$clocks ne [list $expected]} {
+        lappend failures "u_chan$lane/$mux passes [expr {[llength $clocks] ? $clocks : "no clock"}], not $expected"
+      }
+    }
+  }
   set ::sta_recovery_removal_checks_enabled 1
   set ::sta_gated_clock_checks_enabled 1
 
@@ -328,24 +408,26 @@ if {[catch {
   }
 
   # Paths
-  foreach {check side} {setup max hold min} {
-    report_checks -path_delay $side -group_path_count 50 -fields {slew cap input_pins fanout} \
-      -digits 1 > [file join $session_dir $check.rpt]
-    set worst [worst_slack -$side]
-    set total [total_negative_slack -$side]
-    set count [sta::endpoint_violation_count $side]
-    dict set summary $check [format "%s WNS %.1f ps TNS %.1f ps over %d endpoints" $check $worst $total $count]
-    check ${check}_wns $worst >= [dict get $limits ${check}_slack_min]
+  if {$report eq "flat"} {
+    foreach {check side} {setup max hold min} {
+      report_checks -path_delay $side -group_path_count 50 -fields {slew cap input_pins fanout} \
+        -digits 1 > [file join $session_dir $check.rpt]
+      set worst [worst_slack -$side]
+      set total [total_negative_slack -$side]
+      set count [sta::endpoint_violation_count $side]
+      dict set summary $check [format "%s WNS %.1f ps TNS %.1f ps over %d endpoints" $check $worst $total $count]
+      check ${check}_wns $worst >= [dict get $limits ${check}_slack_min]
+    }
+    puts "$tag: [dict get $summary setup], [dict get $summary hold]"
   }
-  puts "$tag: [dict get $summary setup], [dict get $summary hold]"
 
-  if {$mode eq "func"} {
+  set macros {fakeram7_256x256 fakeregfile_64x64}
+  if {$mode eq "func" && $report eq "flat"} {
 
     # core_clk insertion and skew
     # Arrivals are rising edges at the register clock pins, from the core_clk port and with its
     # driving cell. The SRAM and register file clock pins run ahead of the registers on purpose,
     # so they are left out.
-    set macros {fakeram7_256x256 fakeregfile_64x64}
     set core_late {}
     set core_early {}
     set macro_late {}
@@ -370,9 +452,14 @@ if {[catch {
       $tag [llength $macro_late] [tcl::mathfunc::min {*}$macro_late] [tcl::mathfunc::max {*}$macro_late]]
     check core_clk_insertion $core_max <= [dict get $limits core_insertion_max]
     check core_clk_skew $core_skew <= [dict get $limits core_skew_max]
+  }
+
+  if {$mode eq "func"} {
+    set rx_period [get_property [get_clocks rx_clk0] period]
 
     for {set lane 0} {$lane < 4} {incr lane} {
       set chan u_chan$lane
+      set lane_failures [llength $failures]
 
       # rx_clk insertion over the lane's registers and FIFO write clock
       set rx_late {}
@@ -406,36 +493,52 @@ if {[catch {
       check rx_clk${lane}_fifo_wclk_min $write_early >= [dict get $limits rx_insertion_min]
       check rx_clk${lane}_fifo_wclk_max $write_late <= [dict get $limits rx_insertion_max]
 
-      # Capture column
-      # The capture flops are the registers whose D is reached from the lane's ports.
-      set lane_ports [get_ports "rx_valid\[$lane\]"]
+      # Capture flops
+      # Each of the lane's 65 ports must reach exactly one rx_clk register, in its own partition
+      # copy, and no two ports the same one.
+      set data_pins {}
+      foreach pin [all_registers -clock rx_clk$lane -data_pins] {
+        dict set data_pins [get_full_name $pin] $pin
+      }
+      set lane_ports [list [get_ports "rx_valid\[$lane\]"]]
       for {set bit 0} {$bit < 64} {incr bit} {
         lappend lane_ports [get_ports "rx_data\[[expr {64 * $lane + $bit}]\]"]
       }
-      set data_pins {}
-      foreach pin [all_registers -clock rx_clk$lane -data_pins] {
-        dict set data_pins [get_full_name $pin] 1
-      }
       set capture {}
-      foreach pin [get_fanout -from $lane_ports -flat -endpoints_only] {
-        if {[dict exists $data_pins [get_full_name $pin]]} {
-          lappend capture $pin
+      foreach port $lane_ports {
+        set reached {}
+        foreach pin [get_fanout -from $port -flat -endpoints_only] {
+          if {[dict exists $data_pins [get_full_name $pin]]} {
+            lappend reached [get_full_name $pin]
+          }
         }
+        if {[llength $reached] != 1 || ![string match $chan/* [lindex $reached 0]]} {
+          error "[get_full_name $port] reaches [llength $reached] rx_clk$lane registers ($reached), one in $chan expected"
+        }
+        dict set capture [lindex $reached 0] $port
       }
-      if {[llength $capture] != 65} {
-        error "[llength $capture] capture flops found on lane $lane, 65 expected"
+      if {[dict size $capture] != 65} {
+        error "[dict size $capture] capture flops found on lane $lane, 65 expected"
       }
 
+      # Data-to-clock arrival and slack of each capture flop
       set spread_late {}
       set spread_early {}
       set setup_slack {}
       set hold_slack {}
-      foreach data $capture {
+      dict for {name port} $capture {
+        set data [dict get $data_pins $name]
         set clock [clock_pin [get_cells -of_objects $data]]
-        lassign [lane_path $lane_ports $data max] start arrival slack
+        lassign [lane_path $port $data max] start arrival slack
+        if {abs($start - ($rx_period - $window_before)) > 0.05} {
+          error "[get_full_name $port] is timed from $start ps, not from the window's [expr {$rx_period - $window_before}] ps"
+        }
         lappend spread_late [expr {$arrival - $start - [figure $clock arrival_max_rise]}]
         lappend setup_slack $slack
-        lassign [lane_path $lane_ports $data min] start arrival slack
+        lassign [lane_path $port $data min] start arrival slack
+        if {abs($start - $window_after) > 0.05} {
+          error "[get_full_name $port] is held from $start ps, not from the window's $window_after ps"
+        }
         lappend spread_early [expr {$arrival - $start - [figure $clock arrival_min_rise]}]
         lappend hold_slack $slack
       }
@@ -452,6 +555,10 @@ if {[catch {
       check lane${lane}_capture_spread $spread <= [dict get $limits capture_spread_max]
       check lane${lane}_capture_setup_slack $setup >= [dict get $limits setup_slack_min]
       check lane${lane}_capture_hold_slack $hold >= [dict get $limits hold_slack_min]
+
+      lappend rows [list $lane [dict size $capture] $spread $late_min $late_max $early_min $early_max $setup $hold \
+        $rx_min $rx_max [llength $rx_late] $write_early $write_late \
+        [expr {[llength $failures] > $lane_failures ? "FAIL" : "pass"}]]
     }
   }
 
@@ -466,5 +573,64 @@ if {[info exists error]} {
   puts "$tag: error $error"
 }
 set failed [expr {[llength $failures] || [info exists error]}]
+
+# Capture table
+# The table is written whatever happened, with the rows measured so far and the reasons of a
+# failure, so that an old table never stands in for a failed session.
+if {$report eq "capture"} {
+  set lines [list "Flat per-lane capture report of olearia_hbe, func mode, $corner corner" ""]
+  foreach {label netlist spef} [list top FLAT_TOP_NETLIST FLAT_TOP_SPEF partition FLAT_CHAN_NETLIST FLAT_CHAN_SPEF] {
+    if {[info exists $netlist] && [info exists $spef]} {
+      lappend lines [format "%-10s %s (sha256 %s), parasitics %s (sha256 %s)" $label \
+        [set $netlist] [digest [set $netlist]] [expr {[set $spef] eq "" ? "none" : [set $spef]}] [digest [set $spef]]]
+    }
+  }
+  lappend lines [format "%-10s %s (sha256 %s)" constraints $root/constraints/olearia_hbe.sdc \
+    [digest $root/constraints/olearia_hbe.sdc]] ""
+  set text "Each lane's capture flops are the rx_clk registers that its rx_data and rx_valid pins reach. A\
+    flop's data-to-clock arrival is its data delay from the pin to D less its rx_clk delay from the lane's clock\
+    pin, late and early, and the spread is the larger of the two ranges over the lane. Slack is timed against\
+    the window at the block pins (data valid from [format %g $window_before] ps before to\
+    [format %g $window_after] ps after the rising rx_clk edge) with the block's clock uncertainty and derates.\
+    Insertion runs from the block pin to every rx_clk register of the lane. Limits: spread at most\
+    [format %g [dict get $limits capture_spread_max]] ps, setup slack at least\
+    [format %g [dict get $limits setup_slack_min]] ps, hold slack at least [format %g [dict get $limits hold_slack_min]] ps,\
+    insertion [format %g [dict get $limits rx_insertion_min]] to [format %g [dict get $limits rx_insertion_max]] ps."
+  set line ""
+  foreach word $text {
+    if {[string length "$line $word"] > 100} {
+      lappend lines $line
+      set line $word
+    } else {
+      set line [string trim "$line $word"]
+    }
+  }
+  lappend lines $line ""
+  set format "%-4s  %-7s  %-6s  %-17s  %-17s  %-10s  %-10s  %-15s  %-9s  %-15s  %s"
+  lappend lines [format $format lane capture spread "data-to-clock" "data-to-clock" setup hold "rx_clk" rx_clk \
+    "FIFO wclk" result]
+  lappend lines [string trimright [format $format "" flops (ps) "late (ps)" "early (ps)" "slack (ps)" "slack (ps)" \
+    "insertion (ps)" registers "(ps)" ""]]
+  foreach row $rows {
+      lassign $row lane flops spread late_min late_max early_min early_max setup hold rx_min rx_max registers \
+        write_early write_late result
+      lappend lines [format $format $lane $flops [format %.1f $spread] [format "%.1f to %.1f" $late_min $late_max] \
+        [format "%.1f to %.1f" $early_min $early_max] [format %.1f $setup] [format %.1f $hold] \
+        [format "%.1f to %.1f" $rx_min $rx_max] $registers [format "%.1f to %.1f" $write_early $write_late] $result]
+  }
+  lappend lines ""
+  foreach failure $failures {
+    lappend lines "missed $failure"
+  }
+  if {[info exists error]} {
+    lappend lines "error $error"
+  }
+  lappend lines "Result: [expr {$failed ? "FAIL" : "PASS"}]"
+  file mkdir $output_dir
+  set table [open [file join $output_dir capture_report_$corner.txt] w]
+  puts $table [join $lines \n]
+  close $table
+}
+
 puts [expr {$failed ? "$tag: FAIL" : "$tag: PASS"}]
 exit $failed
