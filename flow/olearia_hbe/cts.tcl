@@ -31,6 +31,59 @@ if {[llength $partitions] != 4 || [llength $rams] != 8} {
 }
 set partitions [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $partitions]
 
+# Clock muxes beside the clock pins
+# The placer puts each test clock mux near the middle of its registers, 250 um from the pins, and
+# repair buffers only the functional clock's wire to it. In shift, test_clk then reached the top's
+# tree 160 ps after the test trunk's root at FF (run T5). Each mux moves between its clock pin
+# and the test_clk pin, and the repair buffers ahead of it come out, so that both of its clock
+# inputs see the same short wire.
+proc pin_x {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+# The clock pin net that reaches a mux input through buffers alone, or "" where none does
+proc clock_port_net {iterm ports} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] in $ports ? $net : ""}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Buffers left with no load, back along a chain from a net
+proc remove_unloaded {net} {
+  while {![llength [$net getBTerms]] && ![llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]} {
+    set buffer [[$net getFirstOutput] getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+foreach {name clock} {u_core_clock_mux.u_mux core_clk u_hclk_clock_mux.u_mux hclk} {
+  set mux [$block findInst $name]
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set port_net [clock_port_net $iterm [list $clock test_clk]]
+    if {$port_net eq "" || $port_net eq [$iterm getNet]} continue
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $port_net
+    remove_unloaded $old_net
+  }
+  $mux setLocation [expr {([pin_x $clock] + [pin_x test_clk]) / 2}] [expr {round(2.16 * $dbu)}]
+  $mux setPlacementStatus PLACED
+}
+detailed_placement
+
 # Partition and SRAM clock pins off the tree
 set core_port_net [[$block findBTerm core_clk] getNet]
 set core_mux [$block findInst u_core_clock_mux.u_mux]
