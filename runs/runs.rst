@@ -52,3 +52,68 @@ check                              bad input and what it printed
                                    ``scan_out[16] is fed from scan_in[17], not scan_in[16]``; one SI cut in the
                                    partition netlist: ``4148 scan flops on no chain``
 =================================  ==========================================================================
+
+Hand-off read-back
+------------------
+
+``make handoff`` writes the top's LEF and Liberty, the stand-alone SDC of each level and mode and the scan
+description, collects them with the merged GDS, both netlists and both SPEF files in ``build/handoff/``, and reads
+every view back from there before it writes ``SHA256SUMS``. On run T4 with the P5 partition every read-back passes.
+
+==========================  ====================================================================================
+view                        read back (T4 with P5)
+==========================  ====================================================================================
+LEF and Liberty, top        outline 354.24 by 356.40 um with the notch from (212.544, 196.56) um free on M1 to
+                            M9 and the implant layers, 685 pins equal to the routed database's, and the SS, TT
+                            and FF models link in an empty wrapper with the netlist's 683 ports
+LEF and Liberty, hbe_chan   189 pins equal to the routed database's, and SS, TT and FF link with 187 ports
+SDC, top, func              ``check_setup`` clean, setup -249.4 ps and hold +19.5 ps at SS
+SDC, top, shift             ``check_setup`` clean, setup +5,194.9 ps and hold -149.3 ps at SS
+SDC, hbe_chan, func         ``check_setup`` clean, setup +34.8 ps and hold +36.2 ps at SS
+SDC, hbe_chan, shift        ``check_setup`` clean, setup +5,692.1 ps and hold +13.7 ps at SS
+GDS                         top cell ``olearia_hbe``, bounding box equal to the die, no mask layer in the notch
+scan description            24 chains of 20,424 flops in all and no lockup latch, and the partition's chains
+                            agree with its list
+==========================  ====================================================================================
+
+The setup figures equal those of sign-off on T4 and P5, so the written SDC files carry the same budgets as the
+project's own. The read-back records slack and does not judge it. Some findings go with the views:
+
+- Nothing of a kit mask layer lies in the notch. The GDS holds two marker layers there, the die box on 235/0 and the
+  floorplan's placement blockage on 31/0, which KLayout's DEF reader writes on an unmapped layer of its own. Each
+  partition cell carries its FIFO halo blockage on 31/0 as well. Neither is a mask layer of the kit, but chip
+  assembly should drop 31/0.
+- The kit's technology LEF leaves the OVERLAP layer commented out, so OpenROAD drops the two OVERLAP rectangles
+  with warning ODB-0176. The obstructions on every layer carry the same L, and a technology with an OVERLAP layer
+  reads the rectangles back exactly.
+- ``write_timing_model`` gives VDD and VSS plain input pins without arcs in each Liberty file.
+- The SRAM cells are empty in the GDS, because the kit has no GDS of them.
+- One SPEF per level serves SS, TT and FF, because the kit has one extraction rule set and sign-off extracts every
+  corner with it.
+- The SDC read-back reads the kit's SEQ libraries with the ``when`` condition removed from the clock gates'
+  CLK to GCLK falling arc, as sign-off's timing does. With the stock libraries, OpenSTA passes no clock through a
+  gate whose SE is held at 1, and the partition's shift SDC showed 2,676 unconstrained endpoints.
+- Each port budget refers to the register nearest the mean clock arrival at SS, TT and FF together, while sign-off
+  picks that register for each corner alone. The partition's shift SDC leaves the registers behind its clock gates
+  out of that choice, because the session that writes it reads the stock libraries.
+- The top's stitch writes no chain list, so its eight chains are traced from the routed database and compared
+  with nothing.
+
+Not read back: the SDC files at TT and FF (``check_setup`` does not depend on the corner), the top's SDC on the
+flat netlist of both levels, and the Liberty models against the layout's timing.
+
+The read-back was seen to fail on these bad inputs:
+
+==========================================  ======================================================================
+bad input                                   what it printed
+==========================================  ======================================================================
+raw ``write_abstract_lef`` output           obstructions over the whole die give 31 findings, among them
+                                            ``obstruction M9 0 0 354240 356400 reaches outside the outline`` and
+                                            ``OVERLAP shapes {} are not the outline``
+``hbe_chan_func.sdc`` without ``ch_valid``  ``check_setup is not clean: Warning: There is 1 unconstrained
+                                            endpoint.``
+1 um2 of M5 in the notch of the GDS         in a ``make handoff`` run, ``layer 50/0 (M5 drawing) has 1.000 um2
+                                            outside the L``, then make stops and the hand-off has no
+                                            ``SHA256SUMS``
+chain 3 listed with 111 flops               ``hbe_chan chain 3: length 110 traced, 111 in the list``
+==========================================  ======================================================================
