@@ -79,8 +79,9 @@ foreach {name clock} {u_core_clock_mux.u_mux core_clk u_hclk_clock_mux.u_mux hcl
     $iterm connect $port_net
     remove_unloaded $old_net
   }
+  # The tree builder moves a movable root driver to its tree's root, so the mux is held firm.
   $mux setLocation [expr {([pin_x $clock] + [pin_x test_clk]) / 2}] [expr {round(2.16 * $dbu)}]
-  $mux setPlacementStatus PLACED
+  $mux setPlacementStatus FIRM
 }
 detailed_placement
 
