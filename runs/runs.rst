@@ -23,7 +23,8 @@ T4     olearia_hbe  routed, filled, GDS  -249.4 ps     -21,463 ps    -30.7 ps   
 
 Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rst`` (P2, P3),
 ``2026-12-25_partition_clock_tree.rst`` (P4, P5), ``2026-12-25_top_placement.rst`` (T1 to T3),
-``2026-12-25_top_route.rst`` (T4), ``2026-12-25_benches.rst`` (testbenches, coverage, mutants).
+``2026-12-25_top_route.rst`` (T4), ``2026-12-25_benches.rst`` (testbenches, coverage, mutants),
+``2026-12-26_flat_timing.rst`` (flat timing with one clock per register and the per-lane capture report, on T4).
 Pictures: ``img/hbe_chan_placed.png`` (P1), ``img/hbe_chan_final.png`` (P5), ``img/olearia_hbe_placed.png`` (T3),
 ``img/olearia_hbe_final.png`` (T4).
 
@@ -47,7 +48,12 @@ check                              bad input and what it printed
 ``scripts/channel_width.py``       a 14.04 um channel, and a database with three partitions
 ``scripts/clock_report.tcl``       a database without a clock tree: ``missed core_clk_skew 4241.2 ps``
 ``scripts/flat_timing.tcl``        a missing partition SPEF: ``func SS: error FLAT_CHAN_SPEF: missing ...``, and
-                                   ``FLAT_LIMITS="capture_spread_max 5"``: ``missed lane0_capture_spread 6.1 ps``
+                                   ``FLAT_LIMITS="capture_spread_max 5"``: ``missed lane0_capture_spread 6.1 ps``;
+                                   a test clock added on ``u_chan0``'s mux input in a copy of the top SDC:
+                                   ``There are 3116 register/latch pins with multiple clocks``
+``make capture-report``            a top netlist copy with ``rx_data[255]``'s input buffer on ``rx_data[254]``
+                                   and ``FLAT_LIMITS="capture_spread_max 5"``: lanes 0 to 2 ``FAIL`` at 6.0 ps,
+                                   ``rx_data[254] reaches 2 rx_clk3 registers``
 ``scripts/scan_shift_sim.py``      (whole block, ``make check-scan``) SI nets of chains 16 and 17 swapped:
                                    ``scan_out[16] is fed from scan_in[17], not scan_in[16]``; one SI cut in the
                                    partition netlist: ``4148 scan flops on no chain``
