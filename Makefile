@@ -245,6 +245,7 @@ SIGNOFF_STEPS := \
   "signoff run $(TOP_SIGNOFF) -j 8" \
   "$(MAKE) --no-print-directory chan-clocks" \
   "$(MAKE) --no-print-directory flat-timing" \
+  "$(MAKE) --no-print-directory capture-report" \
   "$(MAKE) --no-print-directory check-scan" \
   "$(MAKE) --no-print-directory check-four-state" \
   "$(MAKE) --no-print-directory check-vt-chan check-vt-top CHECK_DB_STAGE=final" \
