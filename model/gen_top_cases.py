@@ -182,8 +182,9 @@ def handshake_stimulus(rng):
 
 
 def clock_stop_stimulus(rng):
-    """Flat levels with one word just above the defect margin and one at it, then one segment
-    for each lane alone, in which the bench stops core_clk until the lane's FIFO overflows."""
+    """Flat levels with one word just above the defect margin and one at it, a segment after
+    the resets that cut the time-out, then one segment for each lane alone, in which the bench
+    stops core_clk until the lane's FIFO overflows."""
     stim = Stimulus("clock_stop", rng.randrange(256))
     levels = flat_levels()
     thresholds = STIMULUS_CONFIG["clock_stop"].thresholds
@@ -197,6 +198,7 @@ def clock_stop_stimulus(rng):
     for row in range(100):
         source = {45: margin_plus(1), 75: margin_plus(0)}.get(row, flat)
         stim.add([source(lane) for lane in range(LANES)], SEGMENT if row == 0 else 0)
+    stim.add_rows(100, flat, lambda row: SEGMENT | all_lanes(CORE_RESET) if row == 0 else 0)
     stim.add_rows(100, flat, lambda row: SEGMENT | all_lanes(CORE_RESET) if row == 0 else 0)
     for alone in range(LANES):
         others = sum(lane_flags(lane, MASKED | ABSENT) for lane in range(LANES) if lane != alone)

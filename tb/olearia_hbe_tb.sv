@@ -1806,6 +1806,16 @@ module olearia_hbe_tb;
     end_segment();
     check_counters();
 
+    // hresetn alone once more, then a map read in the first cycle after it, which must wait
+    // for the slave's own reset to end and return the cell
+    @(posedge hclk);
+    #1.0;
+    hreset_begin();
+    hreset_end();
+    #0.3;
+    expect_cell(log_cell[log_count - 1], 1);
+    program_config(shadow_mask, 0);
+
     // core_rst_n alone
     begin_segment(segment_last);
     while (lane_row[0] < segment_first + 100)
@@ -2031,12 +2041,43 @@ module olearia_hbe_tb;
     check_touched(16, 4);
   endtask
 
+  // Ends an hresetn pulse, reads ID in the first cycle after it and writes the hclk registers again
+  task automatic hreset_recover();
+    hreset_end();
+    #0.3;
+    first_cycle_id_read();
+    program_config(shadow_mask, 0);
+  endtask
+
+  // A map read while core_clk is stopped ends with ERROR at its time-out at the latest
+  task automatic timed_out_read(logic [11:0] map_cell, string when);
+    ahb_transfer(0, word_address(map_cell, 0), 0, 3'b010);
+    if (!ahb_error || ahb_waits > SNAPSHOT_TIMEOUT + 8)
+      fail($sformatf("map read %s: error %0d after %0d wait states", when, ahb_error, ahb_waits));
+  endtask
+
+  // Lets core_clk run again; the abandoned state and a pending apply must then clear
+  task automatic restart_core_clock(string after);
+    logic [31:0] data;
+    int polls;
+    core_stopped = 0;
+    polls = 0;
+    do begin
+      reg_read(STATUS, data);
+      polls++;
+    end while (data[STATUS_ABANDONED] && polls < 50);
+    if (data[STATUS_ABANDONED])
+      fail($sformatf("STATUS.abandoned stays 1 after %s", after));
+    reg_read(APPLY, data);
+    if (data[0])
+      fail($sformatf("APPLY[0] is 1 after %s", after));
+  endtask
+
   // core_clk stopped without a reset during a map read, during an apply, and a core reset
   // while a request is abandoned
   task automatic run_clock_stop();
     logic [31:0] data;
     logic [11:0] map_cell [3];
-    int polls;
     load_run("clock_stop", "clock_stop");
     setup();
     bring_up();
@@ -2077,17 +2118,7 @@ module olearia_hbe_tb;
         fail("APPLY while abandoned: OKAY");
       reg_expect(ID, ID_VALUE);
       if (scenario < 2) begin
-        core_stopped = 0;
-        polls = 0;
-        do begin
-          reg_read(STATUS, data);
-          polls++;
-        end while (data[STATUS_ABANDONED] && polls < 50);
-        if (data[STATUS_ABANDONED])
-          fail("STATUS.abandoned stays 1 after core_clk runs again");
-        reg_read(APPLY, data);
-        if (data[0])
-          fail("APPLY[0] is 1 after the abandoned apply was answered");
+        restart_core_clock("the abandoned request was answered");
         expect_cell(map_cell[(scenario + 1) % 3]);
         expect_cell(map_cell[scenario]);
       end else begin
@@ -2103,6 +2134,68 @@ module olearia_hbe_tb;
     end
     play_segment();
     check_counters();
+
+    // hresetn while a map read waits on a stopped core_clk. With the clock still stopped, the
+    // next read must end at its time-out, and hresetn must also end the abandoned state's hold
+    // on the bus without a late answer being taken for a new read.
+    fork
+      begin
+        ahb_transfer(0, word_address(map_cell[0], 0), 0, 3'b010);
+        if (!ahb_aborted)
+          fail($sformatf("map read cut by hresetn during its time-out ended first (error %0d)", ahb_error));
+      end
+      begin
+        hclk_cycles(2);
+        core_stopped = 1;
+        hclk_cycles(300);
+        #1.0;
+        hreset_begin();
+      end
+    join
+    hreset_recover();
+    timed_out_read(map_cell[1], "after hresetn with core_clk stopped");
+    @(posedge hclk);
+    #1.0;
+    hreset_begin();
+    hreset_recover();
+    timed_out_read(map_cell[2], "after hresetn in the abandoned state");
+    restart_core_clock("hresetn and a restart of core_clk");
+    expect_cell(map_cell[0]);
+    expect_cell(map_cell[1]);
+    expect_cell(map_cell[2]);
+
+    // core_rst_n while a map read waits on a stopped core_clk; the clock restarts within the
+    // reset, which needs every clock running
+    fork
+      begin
+        real read_end;
+        ahb_transfer(0, word_address(map_cell[1], 0), 0, 3'b010);
+        read_end = $realtime;
+        if (!ahb_error)
+          fail("map read waiting on a stopped core_clk ended OKAY across a core reset");
+        if (read_end > core_reset_time + 8 * HCLK_PERIOD)
+          fail($sformatf("map read waiting on a stopped core_clk ended %0.1f ns after core_rst_n fell",
+                         read_end - core_reset_time));
+      end
+      begin
+        hclk_cycles(2);
+        core_stopped = 1;
+        hclk_cycles(200);
+        #1.0;
+        core_reset_begin();
+        hclk_cycles(2);
+        core_stopped = 0;
+        #(CORE_RESET_NS);
+        core_reset_end();
+      end
+    join
+    reg_read(STATUS, data);
+    if (data[STATUS_ABANDONED])
+      fail("STATUS.abandoned is 1 after a core reset that cut a time-out");
+    play_segment();
+    check_counters();
+    expect_cell(map_cell[0]);
+    expect_cell(map_cell[1]);
 
     // Each lane alone, with core_clk stopped until its FIFO overflows. A single lane forms
     // every set itself, so the rows missing from bl_* are exactly the FIFO's drops. Shorter
