@@ -102,7 +102,8 @@
       "+test=handshake",
       "+test=clock_stop",
       "+test=ahb",
-      "+test=startup"
+      "+test=startup",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/interface.rst",

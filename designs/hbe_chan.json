@@ -38,7 +38,8 @@
       "+test=reset_phase",
       "+test=config",
       "+test=resets +seed=7",
-      "+test=reset_phase +seed=11"
+      "+test=reset_phase +seed=11",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/interface.rst",
