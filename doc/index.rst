@@ -10,3 +10,4 @@ Olearia-HBE is the haze background estimator of an unpatterned-wafer scatter ins
    plan
    design_review
    integration
+   reset_tests
