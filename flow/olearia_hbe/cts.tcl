@@ -254,6 +254,28 @@ while {[partition_mean] - [register_mean core_clk] > $::env(TOP_TRUNK_LEAD) && $
 puts [format "olearia_hbe cts: %d delay stages, top mean %.1f ps, partition mean %.1f ps at SS (estimated)" \
   $delay_stages [register_mean core_clk] [partition_mean]]
 
+# hclk tree delay
+# In shift both trees hang on test_clk, and hclk registers drive core_clk ones (the configuration
+# handshake), so the hclk tree is held back by the same delay buffers until its mean arrival is
+# within half a buffer of the core registers' (run T6 before this: 102 ps against 272 ps at FF,
+# shift hold -143 ps). In func the two clocks are asynchronous.
+set ahb_mux [$block findInst u_hclk_clock_mux.u_mux]
+set ahb_net [[$ahb_mux findITerm Y] getNet]
+lassign [$ahb_mux getLocation] ahb_x ahb_y
+set ahb_loads [lmap iterm [$ahb_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set ahb_stages 0
+while {[register_mean core_clk] - [register_mean hclk] > $::env(TOP_HCLK_LAG) && $ahb_stages < 16} {
+  incr ahb_stages
+  set stage [buffer_loads $ahb_net $ahb_loads [$db findMaster $::env(TOP_TREE_DELAY_BUFFER)] \
+    u_hclk_tree_delay$ahb_stages [expr {$ahb_x + round(1.0 * $ahb_stages * $dbu)}] [expr {$ahb_y + round(2.16 * $dbu)}]]
+  set ahb_net [[$stage findITerm Y] getNet]
+  set ahb_loads [lmap iterm [$ahb_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "olearia_hbe cts: %d hclk delay stages, hclk mean %.1f ps, core mean %.1f ps at SS (estimated)" \
+  $ahb_stages [register_mean hclk] [register_mean core_clk]]
+
 # Map SRAM clocks on the register tree
 # Each SRAM gets a driver of its own, on the ungated tree net whose SS arrival is closest to the
 # mean arrival of the registers that drive its inputs less TOP_SRAM_CLOCK_LEAD and the driver's
@@ -373,7 +395,7 @@ foreach net $trunk_nets {
 
 detailed_placement
 check_placement -verbose
-set_dont_touch [get_cells {u_core_trunk_* u_test_trunk_* u_core_tree_delay*}]
+set_dont_touch [get_cells {u_core_trunk_* u_test_trunk_* u_core_tree_delay* u_hclk_tree_delay*}]
 set_propagated_clock [all_clocks]
 foreach iterm [concat $ram_pins $partition_pins] {
   set pin [get_pins [$iterm getName /]]

@@ -14,7 +14,7 @@ if {$::env(HBE_STEP) eq "global"} {
   set ::clock_tree_built 1
   read_constraints func
   set_dont_use $::env(TOP_DONT_USE)
-  set_dont_touch [get_cells {u_core_trunk_* u_test_trunk_* u_core_tree_delay* u_map_ram_clock*}]
+  set_dont_touch [get_cells {u_core_trunk_* u_test_trunk_* u_core_tree_delay* u_hclk_tree_delay* u_map_ram_clock*}]
 
   global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
   # The kit's technology LEF has no antenna rules, so this is expected to find nothing.

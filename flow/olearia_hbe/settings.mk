@@ -24,6 +24,8 @@ export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TOP_TRUNK_STEP = 130
 export TOP_TRUNK_LEAD = 40
 export TOP_TREE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# The hclk tree may trail the core_clk registers' mean by at most TOP_HCLK_LAG ps (half a delay buffer).
+export TOP_HCLK_LAG = 15
 export TOP_TRUNK_SIZES = $(foreach x,4 6f 8 12f 16f 24,BUFx$(x)_ASAP7_75t_SL)
 export TOP_SRAM_CLOCK_LEAD = 60
 export TOP_SRAM_DRIVER_DELAY = 30
