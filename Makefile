@@ -241,8 +241,8 @@ ci: ci-model ci-bench check-four-state ci-flow ci-top-early
 # report the top's levels check reads) and on the top, and after it the project's own checks.
 # Every step runs even when an earlier one fails, and the summary lists each step's status.
 SIGNOFF_STEPS := \
-  "signoff run $(CHAN_SIGNOFF) -j 8" \
-  "signoff run $(TOP_SIGNOFF) -j 8" \
+  "signoff run $(CHAN_SIGNOFF) -j 8 --record" \
+  "signoff run $(TOP_SIGNOFF) -j 8 --record" \
   "$(MAKE) --no-print-directory chan-clocks" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory capture-report" \
