@@ -7,6 +7,7 @@ core_reset
 
 [options]
 mode prove
+aigsmt z3
 
 [engines]
 abc pdr

@@ -17,6 +17,7 @@ module chan_lane_miter #(
   input logic [63:0] rx_data,
   input logic        cfg_enable,
   input logic        cfg_reacquire,
+  input logic [5:0]  symbolic_address,
   input logic [63:0] other_word
 );
 
@@ -53,11 +54,29 @@ module chan_lane_miter #(
     /* verilator lint_on PINCONNECTEMPTY */
   end
 
-  // The watched address takes its first value from the solver and never changes
-  logic [5:0] symbolic_address;
+  // The watched address is any value, the same at every edge of both clocks
+  logic [5:0] rx_address;
+  logic [5:0] core_address;
+  logic       rx_address_taken = 1'b0;
+  logic       core_address_taken = 1'b0;
+
+  always_ff @(posedge rx_clk) begin
+    rx_address       <= symbolic_address;
+    rx_address_taken <= 1'b1;
+  end
 
   always_ff @(posedge core_clk) begin
-    symbolic_address <= symbolic_address;
+    core_address       <= symbolic_address;
+    core_address_taken <= 1'b1;
+  end
+
+  always_comb begin
+    if (rx_address_taken) begin
+      assume (symbolic_address == rx_address);
+    end
+    if (core_address_taken) begin
+      assume (symbolic_address == core_address);
+    end
   end
 
   // Resets. Each reset line changes at edges of its own free clock, so that it may fall or rise
