@@ -19,7 +19,8 @@ from the rx pins to ``bl_valid`` is 13.87 ns in the workload run.
 Surviving mutants
 -----------------
 
-Each survivor was looked at from the ports. None has a port-level test yet, for these reasons.
+Each survivor was looked at from the ports. None has a port-level test yet, for these reasons. The reasons were reviewed
+again in the bench record of 2026-12-26, which finds that none of the four changes a port.
 
 =============================================  ===================================================================
 mutant                                         why no port test catches it

@@ -24,6 +24,7 @@ T4     olearia_hbe  routed, filled, GDS  -249.4 ps     -21,463 ps    -30.7 ps   
 Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rst`` (P2, P3),
 ``2026-12-25_partition_clock_tree.rst`` (P4, P5), ``2026-12-25_top_placement.rst`` (T1 to T3),
 ``2026-12-25_top_route.rst`` (T4), ``2026-12-25_benches.rst`` (testbenches, coverage, mutants),
+``2026-12-26_benches.rst`` (reset cases, random starts, proof harnesses of the surviving mutants),
 ``2026-12-26_flat_timing.rst`` (flat timing with one clock per register and the per-lane capture report, on T4).
 Pictures: ``img/hbe_chan_placed.png`` (P1), ``img/hbe_chan_final.png`` (P5), ``img/olearia_hbe_placed.png`` (T3),
 ``img/olearia_hbe_final.png`` (T4).
@@ -57,6 +58,9 @@ check                              bad input and what it printed
 ``scripts/scan_shift_sim.py``      (whole block, ``make check-scan``) SI nets of chains 16 and 17 swapped:
                                    ``scan_out[16] is fed from scan_in[17], not scan_in[16]``; one SI cut in the
                                    partition netlist: ``4148 scan flops on no chain``
+``tb/proofs/run_proofs.sh``        the harnesses with mutants that the benches kill: ``chan_core core_reset``
+                                   (``out_reset_n`` stuck at 1) gives a counterexample in 8 cycles and
+                                   ``chan_lane capture_valid`` (``capture_valid`` stuck at 1) one in 35 steps
 =================================  ==========================================================================
 
 Hand-off read-back
