@@ -36,7 +36,7 @@ for entry in $tasks; do
   # Then ABC's sequential equivalence flow on the same model, which merges the registers that
   # both copies share before its own PDR
   if [ "$result" = undecided ] && [ -f "$work/model/design_aiger.aig" ]; then
-    timeout "$((seconds + 60))" yosys-abc -c "read_aiger $work/model/design_aiger.aig; fold; strash; dprove -v -T $seconds" \
+    (cd "$work" && timeout "$((seconds + 60))" yosys-abc -c "read_aiger model/design_aiger.aig; fold; strash; dprove -v -T $seconds") \
       > "$work.dprove.log" 2>&1
     if grep -q "Networks are equivalent" "$work.dprove.log"; then
       result=proved
