@@ -18,14 +18,14 @@ check-four-state``.
 How the tests judge a reset
 ---------------------------
 
-Both benches hold the resets low from time 0 and release them at a point of each clock cycle that changes with the
-seed, so every run starts with all resets together. The partition bench compares every ``ch_*`` word with the reference model, which
-lists each outcome that a reset allows (the words that may be lost around it), and fails on any word that no outcome
-gives. The top bench checks ``bl_*`` against the model vectors, counts lost words only inside the windows that the
-specification allows, and checks every AHB response: an access that needs the core side must end with ERROR while the
-core side is in reset and must never hang. Each reset is held for its minimum length, or up to one clock cycle longer where a bench
-moves a release away from a clock edge, and a reset in traffic falls while words are in every stage of the receive
-FIFO.
+Both benches hold the resets low from time 0 and release them at a point of each clock cycle that changes with the seed,
+so every run starts with all resets together. The partition bench compares every ``ch_*`` word with the reference model,
+which lists each outcome that a reset allows (the words that may be lost around it), and fails on any word that no
+outcome gives. The top bench checks ``bl_*`` against the model vectors, counts lost words only inside the windows that
+the specification allows, and checks every AHB response: an access that needs the core side must end with ERROR while
+the core side is in reset and must never hang. Each reset is held for its minimum length, or up to one clock cycle
+longer where a bench moves a release away from a clock edge, and a reset in traffic falls while words are in every stage
+of the receive FIFO.
 
 A random start state is given by Verilator's ``+verilator+rand+reset+2``, which fills every register and memory of
 the design with random values before the first reset. The four-state run (Icarus) starts from unknown values instead
