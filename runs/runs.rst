@@ -19,11 +19,15 @@ T1     olearia_hbe  detailed placement   -153.2 ps     -44,067 ps    not judged 
 T2     olearia_hbe  detailed placement   -111.2 ps     -6,629 ps     not judged   -         -        not kept
 T3     olearia_hbe  detailed placement   -0.2 ps       -0.2 ps       not judged   -         -        6,357 um2
 T4     olearia_hbe  routed, filled, GDS  -249.4 ps     -21,463 ps    -30.7 ps     0         0        7,292 um2
+T5     olearia_hbe  shift hold repair    -12.5 ps      -25.5 ps      -158.5 ps    -         -        7,984 um2
+                    (stopped, 901b4e4)   (after tree)                 (shift)
+T6     olearia_hbe  clock trees          -107.9 ps     -20,891 ps    -142.9 ps    -         -        7,339 um2
+                    (stopped, 0f21e87)   (before repair)              (shift)
 =====  ===========  ===================  ============  ============  ===========  ========  =======  ==========
 
 Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rst`` (P2, P3),
 ``2026-12-25_partition_clock_tree.rst`` (P4, P5), ``2026-12-25_top_placement.rst`` (T1 to T3),
-``2026-12-25_top_route.rst`` (T4), ``2026-12-25_benches.rst`` (testbenches, coverage, mutants),
+``2026-12-25_top_route.rst`` (T4), ``2026-12-26_top_closure.rst`` (T5 to T7), ``2026-12-25_benches.rst`` (testbenches, coverage, mutants),
 ``2026-12-26_benches.rst`` (reset cases, random starts, proof harnesses of the surviving mutants),
 ``2026-12-26_flat_timing.rst`` (flat timing with one clock per register and the per-lane capture report, on T4).
 Pictures: ``img/hbe_chan_placed.png`` (P1), ``img/hbe_chan_final.png`` (P5), ``img/olearia_hbe_placed.png`` (T3),

@@ -1,0 +1,110 @@
+Top-level closure: map crossings, clock muxes and trunks
+========================================================
+
+These runs take ``olearia_hbe`` from run T4 (routed, setup -249.4 ps at SS, shift hold -149.3 ps, flat core_clk skew
+192.6 ps) towards sign-off. Every run here is ``make signoff`` in a fresh clone whose build folder started empty at
+commit e881712, restarted after each fix at the commit named in its row. The partition and the top's synthesis,
+floorplan and power grid are not rerun between them, because their inputs' content did not change. The rebuilt
+partition (36 minutes from synthesis to its three timing views, 8 threads) gave views, netlist and LEF byte-identical
+to run P5, and the top's floorplan and grid came out byte-identical to T4's.
+
+Causes found on T4
+------------------
+
+**Map crossings.** The eight SRAMs stand in four columns whose pin edges face two channels 87 um apart, with
+columns 1 and 2 back to back. Synthesis builds the 8:1 read mux as one AND-OR chain over all eight SRAMs, and the
+placer put most of it, with the M3 registers, in the west channel. The east channel's read data then ran from the
+SRAM pins with no repeater (one ``rd_out`` pin drove 105 fF), and the select and write-data trees spanned both
+channels. The worst paths at global route:
+
+.. code-block:: text
+
+   -274.5 u_map/m2_select[2][8] -> u_map/m3_cell[76]      wire16879 (229,134) -> AO221 (308,95): 311 ps, slew 935 ps
+   -217.5 u_map/m1_word[0]      -> u_map_ram6/wd_in[35]   (217,49) -> (265,1) -> (301,41): 357 ps across the columns
+    -90.9 u_map_ram5/rd_out[2]  -> u_map/m3_other[2]      rd_out (299,91) -> AO221 (226,34): 599 ps of wire
+
+Of the 12,400 gates that SRAM read data reaches before the next register, only 262 see one channel's data alone, so
+regions cannot hold the mux in the channels. The fix buffers the crossings instead (plan, "Map read path"): a buffer
+beside every SRAM output that reaches a gate outside its channel, one buffer per channel on every other net with two
+or more loads in it, and repair with an 80 um maximum wire length derived from the layer RC.
+
+**core_clk skew.** Per-register arrivals from the flat timing of T4 at SS (sta, extracted parasitics):
+
+.. code-block:: text
+
+   top_map    n= 3066 min 399.5 p5 410.5 p50 427.5 p95 455.2 max 589.9
+   top_other  n= 3768 min 397.3 p5 399.9 p50 414.6 p95 425.8 max 448.8
+   u_chan0    n= 3115 min 427.5 p5 429.5 p50 435.4 p95 443.6 max 447.1
+   u_chan3    n= 3115 min 430.5 p5 432.5 p50 438.4 p95 446.6 max 450.1
+
+The trunk and the partitions were balanced against the top's registers to within about 30 ps. The 192.6 ps came
+from 99 map registers behind one tree net: ``clkbuf_6_31_0_clk_core`` in the west channel drove seven leaf buffers
+in the east channel over 243 um of wire (150 um on M5, 69 um on M6), and its leaf ``clkbuf_leaf_640_clk_core`` took
+175 ps. The same registers gave the ten hold misses at FF (-30.7 ps). The tree stage now puts one buffer in a
+channel for the loads of any tree net that reaches into it from outside.
+
+**Shift hold.** The partitions' ``test_clk`` pins sat on the ``test_clk`` pin with no trunk, so in shift they launched
+about 200 ps ahead of the top's tree. A ``test_clk`` trunk copied from the ``core_clk`` trunk (as many repeaters on
+its root run, the same middle and branch drivers, the branch sizes chosen for the core trunk) went in first.
+
+Run T5
+------
+
+T5 (commit 901b4e4) added the channel buffers (1,783, of which 892 on SRAM outputs, and 8 on tree nets), the
+maximum wire length, the ``test_clk`` trunk, buffers on the 16 ``scan_in`` ports that reach the partitions, a
+``scan_out`` budget of 40% of its chain clock's period outside, and ``core_clk`` trunk repeaters every 130 um instead
+of 90 um (3 ps less in the estimate, one repeater less). It was stopped after the shift hold stage:
+
+.. code-block:: text
+
+   place     core_clk setup WNS at SS -31.9 ps to u_map_ram6/u_macro/wd_in[181]   (T4: -0.2 ps)
+   post_cts  SS setup WNS -12.5 ps TNS -25.5 ps, hold WNS 31.0 ps                (T4: +10.6 ps)
+   post_cts  FF setup WNS 209.9 ps, hold WNS 9.0 ps                               (T4: +294.8 ps)
+   scan_hold SS hold WNS -171.9 ps TNS -54088.7 ps   [ERROR RSZ-0060] Max buffer count reached.
+
+The shift misses were partition outputs into the stream registers. The launch ran through the new trunk, but the
+capture clock reached the test clock mux 159 ps later at FF than the trunk's root:
+
+.. code-block:: text
+
+   launch   14.1 test_clk (in) ... 134.3 u_chan2/test_clk ... 241.7 g_stream[2].u_first.out_baseline[51]/D
+   capture 173.2 test_clk (in) -> u_core_clock_mux.u_mux ... 385.2 .../CLK        slack -158.5 ps
+
+The placer had put the mux at (214, 139), the middle of its registers, 250 um from the pins. Repair had buffered
+``core_clk``'s wire to it, but not ``test_clk``'s, which is held by case analysis in func. The tree stage now takes
+the repair buffers ahead of both muxes out and moves each mux between its clock pin and ``test_clk``'s pin.
+
+A first attempt at that (commit 0d0b89b) still left the mux in the middle: the tree builder moved it back to the root
+of its tree, which a trial on the T5 placement showed (``before cts 100548 2160``, ``after cts 259387 131244``).
+With the mux placed FIRM it stays (commit 0f21e87).
+
+With the muxes beside the pins (commit 0f21e87, stopped in its repair stage) the shift timing at the tree stage,
+before any hold repair, showed the next cause: both trees hang on ``test_clk`` in shift, and the hclk tree, with 713
+sinks and no delay stages, reached its registers at 102 ps against 272 ps for the core_clk registers at FF. The
+configuration handshake's hclk registers drive core_clk registers, which are asynchronous in func but one clock in
+shift:
+
+.. code-block:: text
+
+   u_regs.zone[11][15] (hclk tree, CLK at 102.1) -> shadow_config[294]/D (core tree, CLK at 271.9)   slack -142.9 ps
+
+All 200 worst shift hold endpoints were such shadow registers. The tree stage now adds the same delay buffers to the
+hclk tree until its mean trails the core_clk registers' by at most 15 ps (commit 5d5e16a), and run T6 starts from
+the tree stage with that.
+
+With the hclk tree balanced, the remaining shift misses at the tree stage were the partitions' outputs into the
+stream registers, about -110 ps at FF. The partition's FF view gave the cause: its ``test_clk`` arcs had no clock
+tree in them.
+
+.. code-block:: text
+
+   pin("ch_baseline[51]")  related_pin : "core_clk"  cell_rise 222.6 ps at 1.44 fF
+                           related_pin : "test_clk"  cell_rise  77.4 ps at 1.44 fF
+
+The view writer reads the func SDC, whose clocks are propagated once the tree is built, and then creates ``test_clk``
+for the shift arcs. That clock stayed ideal, so every ``test_clk`` arc left out the partition's tree, about 145 ps.
+The top's abstract timing therefore saw the partitions launch that much early in shift. This also explains most of
+T4's shift hold figure: the abstract views gave -149.3 ps at SS, and flat timing of the same layout with the
+partition's netlist gave -54.0 ps. ``test_clk`` is now propagated before the views are written (commit bdfcc2b).
+The partition's layout and its own sign-off are untouched, but its views changed, so the top reruns from placement
+(run T7, commit 8dd274a).
