@@ -94,8 +94,8 @@ chan_core filter_reset    undecided: no difference within 20 cycles, PDR stopped
 chan_lane reach           a word reaches the read port after the first resets (cover, 30 steps, 2 minutes)
 chan_lane none            proved (no mutant) in 0.1 s
 chan_lane capture_valid   counterexample in 35 steps (``capture_valid`` stuck at 1, which the benches kill)
-chan_lane capture_enable  undecided: no difference within 20 steps (BMC), PDR on the 710 registers left
-                          after latch correspondence
+chan_lane capture_enable  undecided: no difference within 20 steps (BMC), PDR reached frame 30 on the 710
+                          registers left after latch correspondence and stopped at its limit of 1,400 s
 ========================  ===============================================================================
 
 An undecided proof is not a pass, so all four stay survivors. The bars are met without them (``hbe_chan`` 28 of 30
