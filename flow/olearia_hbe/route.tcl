@@ -10,7 +10,10 @@ if {$::env(HBE_STEP) eq "global"} {
 
   load_stage scan_hold
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTE_ADJUSTMENT)
+  # Every crossing between the SRAM channels runs on M6 over the columns, so the upper layers keep
+  # a smaller reserve (run T7: 23 extra iterations without convergence at 0.25 on every layer).
+  set_global_routing_layer_adjustment M2-M5 $::env(TOP_ROUTE_ADJUSTMENT)
+  set_global_routing_layer_adjustment M6-M7 $::env(TOP_ROUTE_ADJUSTMENT_UPPER)
   set ::clock_tree_built 1
   read_constraints func
   set_dont_use $::env(TOP_DONT_USE)

@@ -41,6 +41,7 @@ export TOP_HOLD_MARGIN = 15
 
 # Routing
 export TOP_ROUTE_ADJUSTMENT = 0.25
+export TOP_ROUTE_ADJUSTMENT_UPPER = 0.10
 export TOP_ROUTE_ITERATIONS = 64
 
 # Fill
