@@ -26,8 +26,11 @@ if {$::env(HBE_STEP) eq "global"} {
 
   estimate_parasitics -global_routing
   stage_summary grt_before_repair
+  # The repeaters for long wires went in at placement and after the tree. Asked for again here, on
+  # routed lengths, repair put 1,910 buffers on 1,554 nets, and the incremental router then stopped
+  # in the next timing move (GRT-0228, an edge usage of 65535 against a limit of 3300, run T7).
   global_route -start_incremental
-  repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+  repair_design
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 20
   detailed_placement
