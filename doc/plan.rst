@@ -523,7 +523,10 @@ repeated line has its least delay per length at L = sqrt(2 (t + R C) / (r c)):
      - 140
 
 Repair takes one length for all layers, and the nets inside the channels run on M2 to M5, so we set 80 um, close to
-the M3 figure. A crossing on M6 repeated at 80 um instead of 140 um loses less than 5 ps.
+the M3 figure. A crossing on M6 repeated at 80 um instead of 140 um loses less than 5 ps. The repair's own figure is
+151 um (it warns with RSZ-0065 that a shorter length adds wire delay), which matches the upper layers. The length is
+applied at placement and after the tree, on estimated lengths. On routed lengths at global routing it put 1,910
+buffers on 1,554 nets in run T7, so that stage repairs slew, capacitance and timing only.
 
 The core_clk trunk uses BUFx16f in SLVT on M6 and M7, where the same formula gives about 130 um (t + R C of about
 16 ps against r c of 1.8e-3 ps/um2 on M7). Run T4 repeated it every 90 um, one stage more than needed on its 200 um

@@ -108,3 +108,43 @@ T4's shift hold figure: the abstract views gave -149.3 ps at SS, and flat timing
 partition's netlist gave -54.0 ps. ``test_clk`` is now propagated before the views are written (commit bdfcc2b).
 The partition's layout and its own sign-off are untouched, but its views changed, so the top reruns from placement
 (run T7, commit 8dd274a).
+
+Run T7
+------
+
+T7 is the first run with all of the above (commit 8dd274a at the start). Its placement and tree stages:
+
+.. code-block:: text
+
+   place      core_clk setup WNS at SS -5.4 ps to u_map/run_cell[14]/D         (ideal clocks)
+   cts        olearia_hbe cts: 2 delay stages, top mean 438.0 ps, partition mean 464.6 ps at SS (estimated)
+   cts        olearia_hbe cts: 9 hclk delay stages, hclk mean 431.2 ps, core mean 438.0 ps at SS (estimated)
+   post_cts   SS setup WNS -21.1 ps TNS -297.0 ps, hold WNS 28.0 ps; FF setup 170.5 ps, hold 9.1 ps
+   scan_hold  SS hold WNS 20.6 ps, FF hold WNS 14.9 ps (shift, no RSZ-0060)
+
+Shift hold closed in the repair stage with the budget to spare, where T4 and T5 ran out of buffers at -142 ps and
+-172 ps.
+
+Global routing then did not converge with a 25% reserve on every layer: it was still in its 23rd extra iteration
+after 28 minutes. Every crossing between the SRAM channels runs on M6 over the columns, because the SRAMs block M1 to
+M4 and M5 and M7 run vertically. A trial on the same database with 10% kept on M6 and M7 converged in 15 extra
+iterations with no overflow (M6 13.4% used overall), and the run was restarted from global routing with that
+(commit 3c6c01e). Before repair it gave:
+
+.. code-block:: text
+
+   grt_before_repair SS setup WNS -104.2 ps TNS -15220.7 ps, hold WNS 24.5 ps     (T4: -285.7 ps, -53.4 ps)
+   grt_before_repair FF setup WNS 232.0 ps, hold WNS -2.5 ps                      (T4: -76.3 ps, -86.9 ps)
+
+The worst paths are still the read mux selects: ``m2_select`` drives a BUFx2 and two BUFx4f that each see 100 to
+115 ps of wire before the channel buffer. Repair at this stage then asked for the 80 um maximum wire length again, on
+routed lengths, and put 1,910 buffers on 1,554 nets; the incremental router stopped in the first timing move:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 1910 buffers in 1554 nets.
+   [WARNING RSZ-0065] max wire length less than 151u increases wire delays.
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (543, 238) usage=65535 limit=3300
+
+The repair at global routing now runs without the maximum wire length (commit dd8d51b), and the run went on from
+global routing.
