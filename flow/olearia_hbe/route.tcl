@@ -26,15 +26,15 @@ if {$::env(HBE_STEP) eq "global"} {
 
   estimate_parasitics -global_routing
   stage_summary grt_before_repair
-  # The repeaters for long wires went in at placement and after the tree. Asked for again here, on
-  # routed lengths, repair put 1,910 buffers on 1,554 nets, and the incremental router then stopped
-  # in the next timing move (GRT-0228, an edge usage of 65535 against a limit of 3300, run T7).
-  global_route -start_incremental
+  # The incremental router stopped in the first timing move of this repair, twice (GRT-0228 and
+  # GRT-0229, an edge usage of 65535 against its limit, run T7). Repair therefore works on the
+  # global routes as they stand, and the design is routed again after it. The repeaters for long
+  # wires went in at placement and after the tree, so none are asked for here.
   repair_design
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 20
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+  global_route -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
   global_connect
   check_placement -verbose
   save_stage grt
