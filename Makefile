@@ -238,11 +238,12 @@ ci: ci-model ci-bench check-four-state ci-flow ci-top-early
 
 # Sign-off of both levels from a clean checkout
 # Both levels are built to GDS and views, then the signoff command runs on the partition (whose
-# report the top's levels check reads) and on the top, and after it the project's own checks.
-# Every step runs even when an earlier one fails, and the summary lists each step's status.
+# report the top's levels check reads) and on the top, and after it the hand-off and the project's own
+# checks. Every step runs even when an earlier one fails, and the summary lists each step's status.
 SIGNOFF_STEPS := \
   "signoff run $(CHAN_SIGNOFF) -j 8 --record" \
   "signoff run $(TOP_SIGNOFF) -j 8 --record" \
+  "$(MAKE) --no-print-directory handoff" \
   "$(MAKE) --no-print-directory chan-clocks" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory capture-report" \
@@ -253,7 +254,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory chan-check"
 
 .PHONY: signoff
-signoff: chan-gds chan-views gds-top handoff
+signoff: chan-gds chan-views gds-top
 	@mkdir -p $(BUILD)/signoff
 	@status=0; : > $(BUILD)/signoff/summary.txt; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -19,7 +19,11 @@ if {$::env(HBE_STEP) eq "global"} {
   set_dont_use $::env(TOP_DONT_USE)
   set_dont_touch [get_cells {u_core_trunk_* u_test_trunk_* u_core_tree_delay* u_hclk_tree_delay* u_map_ram_clock*}]
 
-  global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+  # Layers are assigned by resistance, critical nets first. With the plain assignment the repaired
+  # select and write-data nets came back on M2 and M3 after routing again (run T7: -104 ps before
+  # repair, -170 ps after it and the second route; with this, -50 ps and -27 ps).
+  global_route -congestion_report_file $reports/grt_congestion.rpt -verbose -resistance_aware \
+    -critical_nets_percentage $::env(TOP_ROUTE_CRITICAL_NETS)
   # The kit's technology LEF has no antenna rules, so this is expected to find nothing.
   repair_antennas
   check_antennas
@@ -34,7 +38,8 @@ if {$::env(HBE_STEP) eq "global"} {
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 20
   detailed_placement
-  global_route -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+  global_route -congestion_report_file $reports/grt_congestion_repair.rpt -verbose -resistance_aware \
+    -critical_nets_percentage $::env(TOP_ROUTE_CRITICAL_NETS)
   global_connect
   check_placement -verbose
   save_stage grt

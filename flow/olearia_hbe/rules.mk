@@ -81,7 +81,8 @@ $(TOP)/scan_hold.odb: $(TOP)/post_cts.odb flow/olearia_hbe/scan_hold.tcl $(TOP_B
 	$(call run_stage,$(TOP_OPENROAD) flow/olearia_hbe/scan_hold.tcl)
 
 $(TOP)/grt.odb: $(TOP)/scan_hold.odb flow/olearia_hbe/route.tcl $(TOP_BACKEND_TCL) \
-  $(call settings,$(TOP)/settings/grt,TOP_DONT_USE TOP_ROUTE_ADJUSTMENT TOP_ROUTE_ADJUSTMENT_UPPER TOP_SETUP_MARGIN TOP_HOLD_MARGIN)
+  $(call settings,$(TOP)/settings/grt,TOP_DONT_USE TOP_ROUTE_ADJUSTMENT TOP_ROUTE_ADJUSTMENT_UPPER \
+    TOP_ROUTE_CRITICAL_NETS TOP_SETUP_MARGIN TOP_HOLD_MARGIN)
 	$(call run_stage,HBE_STEP=global $(TOP_OPENROAD) flow/olearia_hbe/route.tcl)
 
 $(TOP)/route.odb: $(TOP)/grt.odb flow/olearia_hbe/route.tcl $(TOP_TCL) \
