@@ -146,5 +146,27 @@ routed lengths, and put 1,910 buffers on 1,554 nets; the incremental router stop
    [WARNING RSZ-0065] max wire length less than 151u increases wire delays.
    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (543, 238) usage=65535 limit=3300
 
-The repair at global routing now runs without the maximum wire length (commit dd8d51b), and the run went on from
-global routing.
+The repair at global routing then ran without the maximum wire length (commit dd8d51b). The incremental router
+stopped again in the first timing move, with 25 buffers added by repair_design:
+
+.. code-block:: text
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (470, 310) usage=65534 limit=3400
+
+Three orders of the stage were tried side by side on T7's shift-repaired database (4 threads each):
+
+==============================================  ================  ==============  ================
+order                                           before repair     after repair    routed again
+                                                (SS setup)        (estimate)      (SS setup)
+==============================================  ================  ==============  ================
+incremental, repair_timing without buffer       -104.2 ps         -16.4 ps        -137.9 ps
+removal (no crash)
+repair on the routes, then a second full route  -104.2 ps         +8.6 ps         -170.0 ps
+as above, both routes resistance-aware with     -49.6 ps          +10.3 ps        -27.0 ps
+the worst 10% of nets first
+==============================================  ================  ==============  ================
+
+In the first two the nets that repair had changed came back on M2 and M3 once routed again, so the stage lost what
+it had gained. Assigning layers by resistance, critical nets first, kept them on the upper layers. The stage now runs
+the third order (commit cf1d1cb), which is run T8. Hold stayed at +35.5 ps (SS) and +14.1 ps (FF) after the second
+route, with no overflow.
