@@ -23,11 +23,13 @@ T5     olearia_hbe  shift hold repair    -12.5 ps      -25.5 ps      -158.5 ps  
                     (stopped, 901b4e4)   (after tree)                 (shift)
 T6     olearia_hbe  clock trees          -107.9 ps     -20,891 ps    -142.9 ps    -         -        7,339 um2
                     (stopped, 0f21e87)   (before repair)              (shift)
+T7     olearia_hbe  global route         -170.0 ps     -7,653 ps     -17.5 ps     0         -        7,892 um2
+                    (stopped, 77b8afc)
 =====  ===========  ===================  ============  ============  ===========  ========  =======  ==========
 
 Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rst`` (P2, P3),
 ``2026-12-25_partition_clock_tree.rst`` (P4, P5), ``2026-12-25_top_placement.rst`` (T1 to T3),
-``2026-12-25_top_route.rst`` (T4), ``2026-12-26_top_closure.rst`` (T5 to T7), ``2026-12-25_benches.rst`` (testbenches, coverage, mutants),
+``2026-12-25_top_route.rst`` (T4), ``2026-12-26_top_closure.rst`` (T5 to T8), ``2026-12-25_benches.rst`` (testbenches, coverage, mutants),
 ``2026-12-26_benches.rst`` (reset cases, random starts, proof harnesses of the surviving mutants),
 ``2026-12-26_flat_timing.rst`` (flat timing with one clock per register and the per-lane capture report, on T4).
 Pictures: ``img/hbe_chan_placed.png`` (P1), ``img/hbe_chan_final.png`` (P5), ``img/olearia_hbe_placed.png`` (T3),
