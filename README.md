@@ -12,33 +12,38 @@ of 4,096 cells in eight 256x256 SRAMs, read over AHB-Lite.
 *Top level routed (run T4): the four partitions on the west edge, the SRAM array under the notch with the map
 logic in its channels, and the M5 to M7 wiring over the SRAMs.*
 
-**Status: not signed off.** The partition `hbe_chan` signs off (`SIGNOFF PASS`, run P5). The top level is routed to
-GDS (run T4) with no routing violation, but misses setup by 249 ps at SS, hold in shift, and core_clk skew through the
-hierarchy; `signoff/pending` lists these with the misses of the project's own scripts.
+**Status: not signed off.** The partition `hbe_chan` signs off (`SIGNOFF PASS`, run P5, rebuilt byte-identical
+from a clean checkout today). The top level closed its shift-mode hold and most of its setup miss in this session
+(runs T5 to T8, `runs/2026-12-26_top_closure.rst`), but its latest full sign-off is still that of run T4, and
+`signoff/pending` lists each open item with its best figure and cause. Run T8 is the first `make signoff` from a
+clean checkout; its results are given below as far as it had got when this README was written.
 
 ## Targets and results
 
 | target (statement of work) | limit | measured | run |
 |---|---|---|---|
 | throughput per lane | 1 word per rx_clk cycle | 1.0 (both benches, workload run) | CI bench |
+| outline | 6,474 um2 partition, 126,252 um2 top (fixed at the RTL freeze) | 80.46 by 80.46 um, 354.24 by 356.40 um box of the L | P5, T8 |
 | partition cells | about 24,000 | 24,617 synthesized, 27,315 routed with clock tree, hold and port buffers | P5 |
-| top-level cells | about 16,000 planned | 43,078 synthesized, 52,545 routed | T4 |
+| top-level cells | about 16,000 planned | 43,078 synthesized, 55,933 after global routing | T8 |
 | partition sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS: setup +34.8 ps, hold +6.4 ps, DRC, LVS, IR drop, power 15.3 mW | P5 |
-| core_clk setup at SS, placed, top | within 5% of 943.4 ps | -0.2 ps (ideal clocks) | T3 |
+| top setup and hold, func, global route | met | setup -27.0 ps SS (TNS -456.5 ps), +229.8 ps FF; hold +35.5 ps SS, +14.1 ps FF | T8 |
+| top hold, shift, after the shift repair | met | +20.6 ps SS, +14.9 ps FF (estimated parasitics) | T8 |
 | starting utilization | 54% partition, 52% top | 53.9%, 51.9% of the L | P1, T3 |
 | channels between partitions | at most 12 um | 8.10 um | T3 |
 | SLVT share | at most 35% | 15.5% partition, 6.5% top (routed) | P5, T4 |
 | latency, FIFO read to pins | 14 cycles beyond guard and slowest lane | 10 cycles by construction; 13.87 ns from the rx pins to `bl_valid` in the top bench | CI bench |
-| core_clk insertion, skew (flat) | 600 ps, 100 ps | 589.9 ps max at SS; registers from 397.3 to 589.9 ps, skew 192.6 ps at SS and 157.6 ps at FF (missed) | T4 |
+| core_clk insertion, skew (flat) | 600 ps, 100 ps | 589.9 ps max at SS; skew 192.6 ps at SS, 157.6 ps at FF (missed; 99 map registers behind one tree net, fixed in T5 on) | T4 |
 | rx_clk insertion from the block pin (flat) | 120 to 220 ps | every rx_clk register of every lane: 168.3 to 208.3 ps at SS, 122.6 to 156.3 ps at FF | T4 |
-| capture spread per lane (flat) | at most 50 ps | 6.2 to 6.3 ps at SS in every lane; capture slack 748 ps setup, 405 ps hold | T4 |
-| top setup and hold, func, routed | met | setup -249.4 ps SS, -58.8 ps FF; hold +19.5 ps SS, -30.7 ps FF (missed) | T4 |
+| capture spread per lane (flat, `make capture-report`) | at most 50 ps | 6.2 to 6.3 ps at SS, 9.5 to 9.6 ps at FF in every lane; capture slack 748 ps setup, 405 ps hold | T4 |
 | scan shift, all 24 chains, routed netlists | every chain shifts | PASS (20,424 scan flops) | T4, P5 |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | passes signoff's ir check at both levels (top fed at its bump sites on M9) | P5, T4 |
-| top sign-off (full run) | SIGNOFF PASS | FAIL: slack, electrical (slew on the map nets, 16 scan_in ports unbuffered), sdc (scan_out budget), record; structure fixed since; DRC, LVS, IR drop, clocks, crossings, equivalence, gate simulation, coverage and mutants pass; 158.1 mW | T4 |
+| top sign-off (full run) | SIGNOFF PASS | FAIL: slack, electrical, sdc, record; DRC, LVS, IR drop, clocks, crossings, equivalence, gate simulation, coverage and mutants pass; 158.1 mW | T4 |
 
 The runs are described in [runs/](runs/runs.rst). Flat figures come from `scripts/flat_timing.tcl` (both netlists,
-the partition's extracted parasitics on each copy and the top's, in sta), on run T4 with the P5 partition.
+the partition's extracted parasitics on each copy and the top's, in sta), on run T4 with the P5 partition. Timing
+and power figures that involve the map SRAMs or the FIFO register file rest on the kit's typical-only abstract
+models, and are estimates.
 
 ## Running
 
@@ -48,15 +53,18 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model tests, both testbenches with their coverage and mutants under `signoff`, the four-state reset
 simulation, the partition's flow through global placement with the floorplan check and an early sign-off, and the
-top's early sign-off on its synthesized netlist. It took 15 minutes on this 15-core machine in a clean clone with an
-empty HOME.
+top's early sign-off on its synthesized netlist. It took 17 minutes (1,008 s) on this 15-core machine in a clean
+clone with an empty HOME, at commit 8dd274a.
 
-`make signoff` builds both levels from a clean checkout to GDS and views (about two and a half hours here), runs
-`signoff run` on the partition and then on the top, and then the project's own checks (partition clock report, flat
-timing through the hierarchy, scan shift through all 24 chains, four-state reset run, SLVT share, channel widths,
-floorplan check). Every step runs even when one fails, and `build/signoff/summary.txt` lists each result.
-`make handoff` collects the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty for SS, TT and FF,
-netlist, SPEF and SDC.
+`make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run --record` on the
+partition and then on the top, and then the hand-off and the project's own checks (partition clock report, flat
+timing through the hierarchy, the per-lane capture report, scan shift through all 24 chains, four-state reset run,
+SLVT share, channel widths, floorplan check). Every step runs even when one fails, and `build/signoff/summary.txt`
+lists each result. On 8 threads the partition takes 36 minutes from synthesis to its views, the top about two hours
+to GDS, and the two sign-off runs about 20 and 75 minutes. `make handoff` collects the hand-off views in
+`build/handoff/` and reads each one back: GDS, LEF of the L, Liberty for SS, TT and FF, netlists, SPEF, a stand-alone
+SDC per mode and level, and the scan description. `make capture-report` writes the flat per-lane capture tables at
+SS and FF.
 
 Stage targets: `make chan-place`, `chan-cts`, `chan-route`, `chan-final`, `chan-gds`, `chan-views` and
 `chan-clocks` (partition), `make place-top`, `cts-top`, `route-top`, `final-top` and `gds-top` (top level, which
@@ -93,17 +101,22 @@ needs a reason from a report, a review or a failing test, named in its commit. A
 
 ## Open items
 
-- Top level: the first routed pass is in this release; its sign-off result and misses are in `runs/` and
-  `signoff/pending`.
-- Shift mode at the top: the partitions' `test_clk` pins hang on the `test_clk` pin with no trunk, so in shift the
-  partitions launch about 200 ps ahead of the top's tree, and paths from their outputs into the top's non-scan
-  registers miss hold by up to 142 ps after the buffer budget of the shift pass ran out. The fix is a `test_clk`
-  trunk to the partitions matched to the core_clk one.
-- The core_clk trunk and the top tree are balanced on placement estimates, with an allowance for their known bias;
-  the flat figures say how close that came.
+- Top level: run T8 is routing. At global routing it misses setup by 27.0 ps at SS (TNS -456.5 ps) on the map's read
+  mux selects and write data, which cross between the two SRAM pin channels on M6; hold is met in both modes. Its
+  sign-off has not run yet, so the top's latest full sign-off is still T4's (`runs/signoff/olearia_hbe_T4.txt`).
+- The flat core_clk skew of T4 (192.6 ps) came from one tree net across the SRAM columns; the tree stage buffers such
+  nets per channel since T5, but no flat timing has been run on a routed top since.
+- The top's global-route repair cannot use the incremental router on this design (GRT-0228 and GRT-0229, an edge
+  usage of 65535, in the first timing move). It repairs on the routes as they stand and routes again.
 - The rx_clk window at FF has about 1 ps to spare in the partition (121.2 ps against 120 ps), and the spread across a
-  lane's 114 registers is still about 20 ps.
-- The top's cell count is 2.7 times the plan's estimate, so the statement's total of about 112,000 cells placed is
-  exceeded (about 160,000 with the partitions' clock trees and hold buffers). The plan records the corrected figure.
-- Mutants that survive without a port-level test: `filter_reset_n` and `gate_reset_n` stuck at 1, `guard_update`
-  stuck at 1, `capture_enable` stuck at 1 (see `runs/2026-12-25_benches.rst`).
+  lane's 114 registers is still about 20 ps. The partition was not rerun for this alone.
+- The top's cell count is 3.5 times the plan's estimate, so the statement's total of about 112,000 cells placed is
+  exceeded (about 165,000 with the partitions' clock trees and hold buffers). The plan records the corrected figure.
+- Four mutants survive: `filter_reset_n` and `gate_reset_n` stuck at 1, `guard_update` stuck at 1, `capture_enable`
+  stuck at 1. Reading the RTL, none changes the ports, and the proof harnesses in `tb/proofs/` found no difference in
+  20 cycles but decided none of them (a bounded result, not a proof; `runs/2026-12-26_benches.rst`).
+- The map miter between the old and new map pipeline is a bounded result of 8 cycles on z3, not a proof.
+- The top's stitch writes no chain list, so the hand-off's scan description traces the top's 8 chains from the
+  netlist and compares only the partition's with a list.
+- The merged GDS carries the KLayout placement-blockage marker (31/0) over the notch and the partitions' FIFO halos;
+  chip assembly should strip it.
