@@ -263,7 +263,8 @@ about 60 ps ahead of the registers on purpose and are not counted.
 
 The specification limits the core_clk insertion to 600 ps and its skew to 100 ps, measured flat over the hierarchy. On
 run T4 the flat skew is 192.6 ps at SS and 157.6 ps at FF, which misses the limit, and the latest register sees the edge
-589.9 ps after the pin at SS.
+589.9 ps after the pin at SS. The late registers sit behind one tree net across the SRAM columns, which the tree stage
+buffers per channel since T5, but no flat timing has been run on a routed top level since T4.
 
 rx_clk at the pins
 ------------------
@@ -524,41 +525,44 @@ Known misses
 ------------
 
 The block does not pass sign-off. These misses stand in the project's pending list, each with the run that measured it.
+The top level's latest full sign-off is that of run T4, and T8's figures come from its global routing stage, with
+estimated parasitics.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 62 14
+   :widths: 20 64 16
 
    * - Check
      - Miss
      - Run
    * - top-level slack
-     - func setup -249.4 ps at SS on unrepeated map nets across the SRAM channel (394 endpoints, an estimate because the
-       paths run through the map SRAMs), hold -30.4 ps at FF (10 endpoints). In shift, hold down to -149.3 ps from the
-       partitions' outputs, hold -28.8 ps on ``scan_out[0]`` and removal -1.5 ps on the core reset synchronizer.
-     - T4
+     - func setup -27.0 ps at SS (TNS -456.5 ps) on the map read mux selects and write data, which cross between the
+       SRAM pin channels on M6 (an estimate, because the paths end at the map SRAMs). Hold is met in func (+35.5 ps at
+       SS, +14.1 ps at FF) and in shift (+14.9 ps at FF). T4 failed setup by 249.4 ps and shift hold by 149.3 ps, whose
+       causes are fixed since.
+     - T8 at global routing, T4
    * - top-level electrical
-     - slew up to 0.85 ns against 0.32 ns on 190 pins of the same map nets, and 16 ``scan_in`` ports that reach the
-       partitions' pins with no top-level buffer
+     - slew up to 0.85 ns on the map crossings, and 16 ``scan_in`` ports without a top-level buffer. The crossings have
+       channel buffers and an 80 um maximum wire length since T5, and the ``scan_in`` ports have buffers, but no
+       sign-off run has judged them yet.
      - T4
    * - flat timing
-     - core_clk skew 192.6 ps at SS and 157.6 ps at FF against 100 ps, setup -249.4 ps at SS, hold -30.4 ps at FF
+     - core_clk skew 192.6 ps at SS and 157.6 ps at FF against 100 ps, from 99 map registers behind one tree net across
+       the SRAM columns (buffered per channel since T5), setup -249.4 ps at SS and hold -30.4 ps at FF on the same
+       registers. Flat timing has not been run on T8 yet.
      - T4
    * - top-level port budgets
-     - the func output budget of ``scan_out`` was 0 ns outside, and the check wants a share of the period there. The SDC
-       now gives 40% of the chain's clock period, while sign-off's configuration still states 0 ns.
+     - the func output budget of ``scan_out`` was 0 ns outside. Since T5 each ``scan_out`` has 40% of its chain clock's
+       period outside and each top chain ends beside its pin, which no sign-off run has judged yet.
      - T4
    * - record
-     - the top level has no row in the figures record, which it gets once it signs off
+     - the figures record has no row for the top level yet, and ``make signoff`` records each level's run
      - none
 
-Runs T7 and T8 are built with the fixes that the closure runs found for these misses (buffers on the map crossings, a
-test_clk trunk, the test clock muxes beside the clock pins, buffers on the ``scan_in`` ports and a share of the period
-for ``scan_out``). T7 stopped after global routing with setup at -170.0 ps at SS, and T8 had not finished routing at the
-time of writing. None of the misses is yet shown to be closed.
-
-The README lists some further open points. The top level has 2.7 times the cells of its first estimate, and the
-statement's total of about 112,000 placed cells is exceeded (about 160,000 with the partitions' clock trees and hold
+The README lists some further open points. The top level has 3.5 times the cells of its first estimate, and the
+statement's total of about 112,000 placed cells is exceeded (about 165,000 with the partitions' clock trees and hold
 buffers). In the partition's own timing the rx_clk window at FF has about 1 ps to spare (121.2 ps against 120 ps). Four
-mutants survive without a port-level test (``filter_reset_n`` and ``gate_reset_n`` stuck at 1, ``guard_update`` stuck at
-1 and ``capture_enable`` stuck at 1).
+mutants survive (``filter_reset_n`` and ``gate_reset_n`` stuck at 1, ``guard_update`` stuck at 1 and ``capture_enable``
+stuck at 1), and their proof harnesses give a bounded result, not a proof. The top level's stitch writes no chain list,
+so the scan description traces the top's eight chains from the netlist and compares only the partition's chains with a
+list.
