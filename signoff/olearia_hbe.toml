@@ -64,11 +64,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement, so the RTL has the ports alone"
 
-# Scan outputs in func mode reach the pin within their chain's own clock cycle, with nothing outside.
+# Scan outputs in func mode have 40% of their chain clock's period outside, as the SDC gives them.
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_pct = [0.0, 40.0]
 
 # Inputs that the specification leaves unread
 [[allow]]
