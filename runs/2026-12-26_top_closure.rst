@@ -170,3 +170,58 @@ In the first two the nets that repair had changed came back on M2 and M3 once ro
 it had gained. Assigning layers by resistance, critical nets first, kept them on the upper layers. The stage now runs
 the third order (commit cf1d1cb), which is run T8. Hold stayed at +35.5 ps (SS) and +14.1 ps (FF) after the second
 route, with no overflow.
+
+Run T8
+------
+
+T8 (commit cf1d1cb for the flow; the sign-off configuration and documents were pulled in at 2cdb889 before its
+sign-off, with no change to any flow, constraint or RTL file) ran global routing with both routes resistance-aware,
+detailed routing and fill:
+
+.. code-block:: text
+
+   grt_before_repair SS setup WNS -49.6 ps TNS -5520.7 ps, hold WNS 21.8 ps
+   grt               SS setup WNS -27.0 ps TNS -456.5 ps, hold WNS 35.5 ps; FF hold 14.1 ps; overflow 0
+   route             [INFO DRT-0199]   Number of violations = 0.     (33 minutes on 8 threads)
+   final             SS setup WNS -53.9 ps TNS -1138.4 ps, hold WNS 18.8 ps
+   final             FF setup WNS 260.1 ps, hold WNS 1.2 ps
+
+Unlike T4, setup got worse from global routing to extraction, by 27 ps. The worst path is still a read mux select:
+
+.. code-block:: text
+
+   u_map/m2_select[2][16]/QN   SDFHx1, 8 loads, 17.7 fF, slew 225.8 ps    154.9 ps
+   u_map/_20796_/Y             INVx2, 11 loads                            113.2 ps
+   ... two channel buffers and four wire buffers on the way out and back ...
+   u_map/m3_cell[64]/D         arrival 1326.9 ps, required 1273.0 ps      slack -53.9 ps
+
+The select register's own output drives eight loads with 226 ps of slew, because the scan flops have one size
+(``SDF*`` is barred from resizing) and repair did not buffer it, and the select then reaches a channel buffer in the
+other channel and comes back. Both can be fixed on the routed database by an ECO; this session had no time left for
+an ECO run and its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - T4
+     - T8
+   * - SS setup WNS at global routing, before repair
+     - -285.7 ps
+     - -49.6 ps
+   * - SS setup WNS after extraction
+     - -249.4 ps
+     - -53.9 ps
+   * - SS setup TNS after extraction
+     - -21,463 ps
+     - -1,138 ps
+   * - FF hold WNS after extraction
+     - -30.7 ps
+     - +1.2 ps
+   * - shift hold WNS after the shift repair (estimated)
+     - -141.6 ps
+     - +14.9 ps
+   * - cells, cell area
+     - 52,545, 7,292 um2
+     - 55,933, 7,878 um2

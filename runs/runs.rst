@@ -25,6 +25,8 @@ T6     olearia_hbe  clock trees          -107.9 ps     -20,891 ps    -142.9 ps  
                     (stopped, 0f21e87)   (before repair)              (shift)
 T7     olearia_hbe  global route         -170.0 ps     -7,653 ps     -17.5 ps     0         -        7,892 um2
                     (stopped, 77b8afc)
+T8     olearia_hbe  routed, filled, GDS  -53.9 ps      -1,138 ps     +1.2 ps      0         0        7,878 um2
+                    (cf1d1cb)
 =====  ===========  ===================  ============  ============  ===========  ========  =======  ==========
 
 Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rst`` (P2, P3),
@@ -33,7 +35,7 @@ Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rs
 ``2026-12-26_benches.rst`` (reset cases, random starts, proof harnesses of the surviving mutants),
 ``2026-12-26_flat_timing.rst`` (flat timing with one clock per register and the per-lane capture report, on T4).
 Pictures: ``img/hbe_chan_placed.png`` (P1), ``img/hbe_chan_final.png`` (P5), ``img/olearia_hbe_placed.png`` (T3),
-``img/olearia_hbe_final.png`` (T4).
+``img/olearia_hbe_final.png`` (T4), ``img/olearia_hbe_final_T8.png`` (T8).
 
 Full ``signoff run`` results: P3 failed slack, clocks and electrical; P4 failed slack (shift-mode hold, -6.1 ps);
 P5 passed (``signoff/hbe_chan_P5.txt``).

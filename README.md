@@ -7,16 +7,17 @@ samples and run every pixel through a 20-entry sliding rank filter. The top leve
 channels by sample tag, drives the 4x56-bit baseline stream to the defect classifier and accumulates a polar haze map
 of 4,096 cells in eight 256x256 SRAMs, read over AHB-Lite.
 
-![Top level routed](runs/img/olearia_hbe_final.png)
+![Top level routed](runs/img/olearia_hbe_final_T8.png)
 
-*Top level routed (run T4): the four partitions on the west edge, the SRAM array under the notch with the map
-logic in its channels, and the M5 to M7 wiring over the SRAMs.*
+*Top level routed (run T8): the four partitions on the west edge, the SRAM array under the notch with the map
+logic in its pin channels, and the M5 to M7 wiring over the SRAMs.*
 
 **Status: not signed off.** The partition `hbe_chan` signs off (`SIGNOFF PASS`, run P5, rebuilt byte-identical
-from a clean checkout today). The top level closed its shift-mode hold and most of its setup miss in this session
-(runs T5 to T8, `runs/2026-12-26_top_closure.rst`), but its latest full sign-off is still that of run T4, and
-`signoff/pending` lists each open item with its best figure and cause. Run T8 is the first `make signoff` from a
-clean checkout; its results are given below as far as it had got when this README was written.
+from a clean checkout today). The top level is routed to GDS in run T8 with no routing violation and hold met in
+both modes, but misses setup by 53.9 ps at SS after extraction (TNS -1,138 ps) on the map's read mux selects. T8 is
+the first `make signoff` from a clean checkout (commit cf1d1cb for the flow); its sign-off runs had not finished when
+this README was written, so the top's latest full sign-off is still that of run T4. `signoff/pending` lists each open
+item with its best figure and cause.
 
 ## Targets and results
 
@@ -25,9 +26,10 @@ clean checkout; its results are given below as far as it had got when this READM
 | throughput per lane | 1 word per rx_clk cycle | 1.0 (both benches, workload run) | CI bench |
 | outline | 6,474 um2 partition, 126,252 um2 top (fixed at the RTL freeze) | 80.46 by 80.46 um, 354.24 by 356.40 um box of the L | P5, T8 |
 | partition cells | about 24,000 | 24,617 synthesized, 27,315 routed with clock tree, hold and port buffers | P5 |
-| top-level cells | about 16,000 planned | 43,078 synthesized, 55,933 after global routing | T8 |
+| top-level cells | about 16,000 planned | 43,078 synthesized, 55,933 routed | T8 |
 | partition sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS: setup +34.8 ps, hold +6.4 ps, DRC, LVS, IR drop, power 15.3 mW | P5 |
-| top setup and hold, func, global route | met | setup -27.0 ps SS (TNS -456.5 ps), +229.8 ps FF; hold +35.5 ps SS, +14.1 ps FF | T8 |
+| top setup and hold, func, routed and extracted | met | setup -53.9 ps SS (TNS -1,138 ps, missed), +260.1 ps FF; hold +18.8 ps SS, +1.2 ps FF | T8 |
+| top routing | no overflow, no violation | 0 overflow, 0 detailed-routing violations | T8 |
 | top hold, shift, after the shift repair | met | +20.6 ps SS, +14.9 ps FF (estimated parasitics) | T8 |
 | starting utilization | 54% partition, 52% top | 53.9%, 51.9% of the L | P1, T3 |
 | channels between partitions | at most 12 um | 8.10 um | T3 |
@@ -101,9 +103,9 @@ needs a reason from a report, a review or a failing test, named in its commit. A
 
 ## Open items
 
-- Top level: run T8 is routing. At global routing it misses setup by 27.0 ps at SS (TNS -456.5 ps) on the map's read
-  mux selects and write data, which cross between the two SRAM pin channels on M6; hold is met in both modes. Its
-  sign-off has not run yet, so the top's latest full sign-off is still T4's (`runs/signoff/olearia_hbe_T4.txt`).
+- Top level: run T8 misses setup by 53.9 ps at SS after extraction on the map's read mux selects, whose scan flops
+  (one size only) drive eight loads with 226 ps of slew and reach a channel buffer in the other channel and back. An
+  ECO on the routed database is the next step; its sign-off did not fit in this session.
 - The flat core_clk skew of T4 (192.6 ps) came from one tree net across the SRAM columns; the tree stage buffers such
   nets per channel since T5, but no flat timing has been run on a routed top since.
 - The top's global-route repair cannot use the incremental router on this design (GRT-0228 and GRT-0229, an edge
