@@ -35,15 +35,17 @@ item with its best figure and cause.
 | channels between partitions | at most 12 um | 8.10 um | T3 |
 | SLVT share | at most 35% | 15.5% partition, 6.5% top (routed) | P5, T4 |
 | latency, FIFO read to pins | 14 cycles beyond guard and slowest lane | 10 cycles by construction; 13.87 ns from the rx pins to `bl_valid` in the top bench | CI bench |
-| core_clk insertion, skew (flat) | 600 ps, 100 ps | 589.9 ps max at SS; skew 192.6 ps at SS, 157.6 ps at FF (missed; 99 map registers behind one tree net, fixed in T5 on) | T4 |
-| rx_clk insertion from the block pin (flat) | 120 to 220 ps | every rx_clk register of every lane: 168.3 to 208.3 ps at SS, 122.6 to 156.3 ps at FF | T4 |
-| capture spread per lane (flat, `make capture-report`) | at most 50 ps | 6.2 to 6.3 ps at SS, 9.5 to 9.6 ps at FF in every lane; capture slack 748 ps setup, 405 ps hold | T4 |
+| core_clk insertion, skew (flat) | 600 ps, 100 ps | registers from 393.5 to 490.0 ps at SS, skew 96.5 ps at SS and 54.1 ps at FF (T4: 192.6 ps) | T8 |
+| rx_clk insertion from the block pin (flat) | 120 to 220 ps | every rx_clk register of every lane: 168.4 to 208.4 ps at SS, 122.6 to 156.3 ps at FF | T8 |
+| capture spread per lane (flat) | at most 50 ps | 28.4 to 28.8 ps at SS, 12.3 to 13.0 ps at FF in every lane; capture slack 666 ps setup, 448 ps hold | T8 |
+| flat timing, func and shift | met | func setup -53.9 ps SS (missed), hold +2.9 ps FF; shift hold -26.2 ps SS, -31.1 ps FF (missed, from the scan_en pin into the partitions' SE pins) | T8 |
 | scan shift, all 24 chains, routed netlists | every chain shifts | PASS (20,424 scan flops) | T4, P5 |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | passes signoff's ir check at both levels (top fed at its bump sites on M9) | P5, T4 |
 | top sign-off (full run) | SIGNOFF PASS | FAIL: slack, electrical, sdc, record; DRC, LVS, IR drop, clocks, crossings, equivalence, gate simulation, coverage and mutants pass; 158.1 mW | T4 |
 
 The runs are described in [runs/](runs/runs.rst). Flat figures come from `scripts/flat_timing.tcl` (both netlists,
-the partition's extracted parasitics on each copy and the top's, in sta), on run T4 with the P5 partition. Timing
+the partition's extracted parasitics on each copy and the top's, in sta), on run T8 with the P5 partition
+(`runs/flat/T8_report.txt`). Timing
 and power figures that involve the map SRAMs or the FIFO register file rest on the kit's typical-only abstract
 models, and are estimates.
 
@@ -106,8 +108,8 @@ needs a reason from a report, a review or a failing test, named in its commit. A
 - Top level: run T8 misses setup by 53.9 ps at SS after extraction on the map's read mux selects, whose scan flops
   (one size only) drive eight loads with 226 ps of slew and reach a channel buffer in the other channel and back. An
   ECO on the routed database is the next step; its sign-off did not fit in this session.
-- The flat core_clk skew of T4 (192.6 ps) came from one tree net across the SRAM columns; the tree stage buffers such
-  nets per channel since T5, but no flat timing has been run on a routed top since.
+- Flat shift hold misses by up to 31.1 ps at FF on the scan_en pin into the partitions' SE pins: the flat run leaves
+  scan_en free, while the top's shift repair holds it at 1 as sign-off does, so these paths are never repaired.
 - The top's global-route repair cannot use the incremental router on this design (GRT-0228 and GRT-0229, an edge
   usage of 65535, in the first timing move). It repairs on the routes as they stand and routes again.
 - The rx_clk window at FF has about 1 ps to spare in the partition (121.2 ps against 120 ps), and the spread across a
