@@ -252,19 +252,20 @@ about 60 ps ahead of the registers on purpose and are not counted.
      - 390.1 ps
      - 298.3 ps
      - 247.2 ps
-   * - ``core_clk``, all 19,294 registers of both levels in flat timing, late, from min to max (mean)
-     - 397.3 to 589.9 ps (431.1)
+   * - ``core_clk``, all 19,294 registers of both levels in flat timing of run T8, late, from min to max (mean)
+     - 393.5 to 490.0 ps (409.3)
      - not timed
-     - 249.3 to 406.9 ps (272.8)
+     - 245.7 to 299.7 ps (256.9)
    * - ``hclk``, mean over its registers, which the port budgets refer to
      - 160.0 ps
      - 119.0 ps
      - 96.2 ps
 
 The specification limits the core_clk insertion to 600 ps and its skew to 100 ps, measured flat over the hierarchy. On
-run T4 the flat skew is 192.6 ps at SS and 157.6 ps at FF, which misses the limit, and the latest register sees the edge
-589.9 ps after the pin at SS. The late registers sit behind one tree net across the SRAM columns, which the tree stage
-buffers per channel since T5, but no flat timing has been run on a routed top level since T4.
+run T8 the flat skew is 96.5 ps at SS and 54.1 ps at FF, and the latest register sees the edge 490.0 ps after the pin
+at SS, so both limits are met (run T4 had 192.6 ps of skew, from one tree net across the SRAM columns that the tree
+stage now buffers per channel). The mean arrivals in the first rows are still run T4's, because T8's sign-off had not
+finished when these notes were written.
 
 rx_clk at the pins
 ------------------
@@ -276,7 +277,7 @@ block's budget starts at its pins. Each ``rx_clk`` pin drives its partition's pi
 specification asks the block's own tree to reach every rx_clk register of the lane 120 to 220 ps after the pin, at SS
 and at FF.
 
-The per-lane figures below come from flat timing of run T4. The data-to-clock spread is taken over each lane's 65
+The per-lane figures below come from flat timing of run T8. The data-to-clock spread is taken over each lane's 65
 capture flops (``rx_data`` and ``rx_valid``), and the slack is timed against the window at the pins with the block's
 uncertainty and derates. The four lanes share one partition netlist and each top pin drives its partition's pin
 directly, so they differ by at most 0.1 ps.
@@ -291,24 +292,24 @@ directly, so they differ by at most 0.1 ps.
      - FF
    * - rx_clk insertion, pin to every rx_clk register (114 per lane)
      - 120 to 220 ps
-     - 168.3 to 208.3 ps
+     - 168.4 to 208.4 ps
      - 122.6 to 156.3 ps
    * - rx_clk insertion, pin to the FIFO write clock
      - 120 to 220 ps
-     - 175.9 to 202.3 ps
-     - 125.5 to 144.6 ps
+     - 176.0 to 202.3 ps
+     - 125.4 to 144.5 ps
    * - data-to-clock spread over the capture flops
      - at most 50 ps
-     - 6.2 to 6.3 ps
-     - 9.5 to 9.6 ps
+     - 28.4 to 28.8 ps
+     - 12.3 to 13.0 ps
    * - capture setup slack against the window
      - at least 0
-     - 748.0 to 748.1 ps
-     - 743.2 to 743.3 ps
+     - 666.2 to 666.4 ps
+     - 712.7 to 712.8 ps
    * - capture hold slack against the window
      - at least 0
-     - 404.8 to 405.0 ps
-     - 424.8 ps
+     - 454.9 to 455.0 ps
+     - 447.8 to 447.9 ps
 
 Resets
 ------
