@@ -280,7 +280,7 @@ and at FF.
 The per-lane figures below come from flat timing of run T8. The data-to-clock spread is taken over each lane's 65
 capture flops (``rx_data`` and ``rx_valid``), and the slack is timed against the window at the pins with the block's
 uncertainty and derates. The four lanes share one partition netlist and each top pin drives its partition's pin
-directly, so they differ by at most 0.1 ps.
+directly, so they differ by less than 1 ps.
 
 .. list-table::
    :header-rows: 1
