@@ -641,3 +641,50 @@ lengths of the top.
        two levels' trees
 
 In shift mode every port gets 4,000 ps (40% of the test_clk period) outside.
+
+As built
+--------
+
+The figures in this section come from run P5 for the partition (rebuilt unchanged from a clean checkout) and from
+run T8 for the top level, and the SRAM-related timing rests on the kit's typical-only models, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``hbe_chan`` (P5)
+     - ``olearia_hbe`` (T8)
+   * - outline
+     - 80.46 by 80.46 um (6,474 um2)
+     - L in a 354.24 by 356.40 um box (126,252 um2), notch from (212.54, 196.56)
+   * - starting utilization
+     - 53.9%
+     - 51.9% of the L
+   * - cells synthesized, routed
+     - 24,617, 27,315
+     - 43,078, 55,933
+   * - standard-cell area, routed
+     - 3,574 um2
+     - 7,878 um2
+   * - setup WNS at SS, hold WNS at FF (extracted)
+     - +34.8 ps, +6.4 ps (sign-off)
+     - -53.9 ps, +1.2 ps (OpenROAD's extraction)
+
+The clock trees as built:
+
+* ``rx_clk`` in the partition: a port buffer at the pin, the test clock mux, a return driver and eight leaf drivers
+  sized by script, which reach every rx_clk register 168.4 to 208.4 ps after the block pin at SS and 122.6 to
+  156.3 ps at FF (flat timing of T8).
+* ``core_clk`` at the top: the test clock mux held beside the ``core_clk`` and ``test_clk`` pins, two delay buffers,
+  then the tree builder's tree for the top's registers. The partitions hang on an SLVT trunk by script from the pin
+  (root, one repeater, middle driver, two branch drivers of BUFx12f), and a copy of that trunk from the ``test_clk``
+  pin feeds their ``test_clk`` pins. Flat over both levels the registers see the edge 393.5 to 490.0 ps after the pin
+  at SS (skew 96.5 ps) and 245.7 to 299.7 ps at FF (skew 54.1 ps), against 600 ps and 100 ps.
+* ``hclk``: the test clock mux beside the pins and nine delay buffers, so that in shift the hclk registers see
+  ``test_clk`` within 15 ps of the core_clk registers' mean (estimated 431.2 against 438.0 ps at SS).
+* The map SRAM clocks hang on the register tree about 60 ps ahead of the registers that drive them.
+
+The margins that this leaves are small. The partition keeps 34.8 ps of setup and 6.4 ps of hold at sign-off, and its
+rx_clk floor at FF is 2.6 ps above the 120 ps limit. The top still misses setup on the read mux selects, and the flat
+core_clk skew at SS leaves 3.5 ps under its limit.
