@@ -686,5 +686,5 @@ The clock trees as built:
 * The map SRAM clocks hang on the register tree about 60 ps ahead of the registers that drive them.
 
 The margins that this leaves are small. The partition keeps 34.8 ps of setup and 6.4 ps of hold at sign-off, and its
-rx_clk floor at FF is 2.6 ps above the 120 ps limit. The top still misses setup on the read mux selects, and the flat
+rx_clk floor at FF is 1.2 ps above the 120 ps limit in its own clock report (2.6 ps in flat timing of T8). The top still misses setup on the read mux selects, and the flat
 core_clk skew at SS leaves 3.5 ps under its limit.
