@@ -79,8 +79,14 @@ foreach {name clock} {u_core_clock_mux.u_mux core_clk u_hclk_clock_mux.u_mux hcl
     $iterm connect $port_net
     remove_unloaded $old_net
   }
-  # The tree builder moves a movable root driver to its tree's root, so the mux is held firm.
-  $mux setLocation [expr {([pin_x $clock] + [pin_x test_clk]) / 2}] [expr {round(2.16 * $dbu)}]
+  # The tree builder moves a movable root driver to its tree's root, so the mux is held firm, and
+  # a firm cell is not legalized, so it takes its row's orientation here. In run T8 the hclk mux
+  # kept R0 on a flipped row and its supply pins were cut off (sign-off's grid check).
+  set mux_y [expr {round(2.16 * $dbu)}]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $mux_y} { $mux setOrient [$row getOrient] }
+  }
+  $mux setLocation [expr {([pin_x $clock] + [pin_x test_clk]) / 2}] $mux_y
   $mux setPlacementStatus FIRM
 }
 detailed_placement
