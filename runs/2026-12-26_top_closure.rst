@@ -225,3 +225,25 @@ an ECO run and its sign-off.
    * - cells, cell area
      - 52,545, 7,292 um2
      - 55,933, 7,878 um2
+
+Of the 97 endpoints that miss setup at SS after extraction, 91 start at ``u_map/m1_word`` and end on SRAM write-data
+inputs (``wd_in``): the in-flight compare of M1 decides the write-data select, which then fans out to 2,048 SRAM
+inputs in both channels, and the SRAM clocks run 60 ps ahead of the registers for their hold. Five start at the
+``m2_select`` registers above and one at ``run_cell``.
+
+Sign-off of T8 (``make signoff``, clean checkout) passed the partition again (``signoff/hbe_chan_T8_clean.txt``,
+figures equal to P5's). The top's run found one fault that this run introduced: the hclk test clock mux, held firm
+beside the pins, kept the MX orientation that placement had given it on an R0 row, so its supply pins were cut off:
+
+.. code-block:: text
+
+   FAIL  grid         5 of 7 items passed, 1119 s
+           fail connected/VDD: 2 pins and shapes are cut off: u_hclk_clock_mux.u_mux/VDD, M1 (110.700um, 2.151um) - (111.240um, 2.169um)
+
+The tree stage now gives each mux its row's orientation before holding it firm (checked on T8's placement: both muxes
+R0 on row ``ROW_4_1``); that fix is not in T8's layout.
+
+Next steps, in order: the row orientation above (needs the top from the tree stage); a buffer on each read mux
+select register's output, whose scan flop has one size; and less lead on the SRAM clocks for the write-data paths,
+with hold repair on the SRAM inputs that then need it, or a pipeline stage on the write-data select, which is an RTL
+change after the freeze and needs its review first.
