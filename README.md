@@ -105,9 +105,11 @@ needs a reason from a report, a review or a failing test, named in its commit. A
 
 ## Open items
 
-- Top level: run T8 misses setup by 53.9 ps at SS after extraction on the map's read mux selects, whose scan flops
-  (one size only) drive eight loads with 226 ps of slew and reach a channel buffer in the other channel and back. An
-  ECO on the routed database is the next step; its sign-off did not fit in this session.
+- Top level: run T8 misses setup by 53.9 ps at SS after extraction. 91 of the 97 endpoints are SRAM write-data
+  inputs behind M1's in-flight compare, with the SRAM clocks 60 ps ahead of the registers for their hold; the worst
+  five start at the read mux select registers, whose scan flops (one size only) drive eight loads with 226 ps of slew.
+- T8's sign-off found the hclk test clock mux with its supply pins cut off (wrong orientation after the mux was held
+  beside the pins). The tree stage is fixed, and the top needs a rebuild from the tree stage.
 - Flat shift hold misses by up to 31.1 ps at FF on the scan_en pin into the partitions' SE pins: the flat run leaves
   scan_en free, while the top's shift repair holds it at 1 as sign-off does, so these paths are never repaired.
 - The top's global-route repair cannot use the incremental router on this design (GRT-0228 and GRT-0229, an edge
