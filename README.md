@@ -37,7 +37,7 @@ item with its best figure and cause.
 | latency, FIFO read to pins | 14 cycles beyond guard and slowest lane | 10 cycles by construction; 13.87 ns from the rx pins to `bl_valid` in the top bench | CI bench |
 | core_clk insertion, skew (flat) | 600 ps, 100 ps | registers from 393.5 to 490.0 ps at SS, skew 96.5 ps at SS and 54.1 ps at FF (T4: 192.6 ps) | T8 |
 | rx_clk insertion from the block pin (flat) | 120 to 220 ps | every rx_clk register of every lane: 168.4 to 208.4 ps at SS, 122.6 to 156.3 ps at FF | T8 |
-| capture spread per lane (flat) | at most 50 ps | 28.4 to 28.8 ps at SS, 12.3 to 13.0 ps at FF in every lane; capture slack 666 ps setup, 448 ps hold | T8 |
+| capture spread per lane (flat, `make capture-report`) | at most 50 ps | PASS: 28.4 to 28.8 ps at SS, 12.3 to 13.0 ps at FF in every lane; capture slack 666 ps setup (SS), 448 ps hold (FF); tables in `runs/capture/` | T8 |
 | flat timing, func and shift | met | func setup -53.9 ps SS (missed), hold +2.9 ps FF; shift hold -26.2 ps SS, -31.1 ps FF (missed, from the scan_en pin into the partitions' SE pins) | T8 |
 | scan shift, all 24 chains, routed netlists | every chain shifts | PASS (20,424 scan flops) | T4, P5 |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | passes signoff's ir check at both levels (top fed at its bump sites on M9) | P5, T4 |
