@@ -240,7 +240,9 @@ beside the pins, kept the MX orientation that placement had given it on an R0 ro
    FAIL  grid         5 of 7 items passed, 1119 s
            fail connected/VDD: 2 pins and shapes are cut off: u_hclk_clock_mux.u_mux/VDD, M1 (110.700um, 2.151um) - (111.240um, 2.169um)
 
-The tree stage now gives each mux its row's orientation before holding it firm (checked on T8's placement: both muxes
+LVS then found the consequence, two VDD-to-VSS shorts and the mux's supply pins open
+(``fail shorts: 2 shorts: VDD to VSS, VDD to VSS``). The tree stage now gives each mux its row's orientation before
+holding it firm (checked on T8's placement: both muxes
 R0 on row ``ROW_4_1``); that fix is not in T8's layout.
 
 Next steps, in order: the row orientation above (needs the top from the tree stage); a buffer on each read mux

@@ -108,8 +108,9 @@ needs a reason from a report, a review or a failing test, named in its commit. A
 - Top level: run T8 misses setup by 53.9 ps at SS after extraction. 91 of the 97 endpoints are SRAM write-data
   inputs behind M1's in-flight compare, with the SRAM clocks 60 ps ahead of the registers for their hold; the worst
   five start at the read mux select registers, whose scan flops (one size only) drive eight loads with 226 ps of slew.
-- T8's sign-off found the hclk test clock mux with its supply pins cut off (wrong orientation after the mux was held
-  beside the pins). The tree stage is fixed, and the top needs a rebuild from the tree stage.
+- T8's sign-off found the hclk test clock mux with its supply pins cut off and its rails shorting VDD to VSS (grid and
+  LVS), because it kept its placement's MX orientation when the tree stage held it beside the pins on an R0 row. The
+  tree stage is fixed, and the top needs a rebuild from the tree stage.
 - Flat shift hold misses by up to 31.1 ps at FF on the scan_en pin into the partitions' SE pins: the flat run leaves
   scan_en free, while the top's shift repair holds it at 1 as sign-off does, so these paths are never repaired.
 - The top's global-route repair cannot use the incremental router on this design (GRT-0228 and GRT-0229, an edge
