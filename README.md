@@ -13,11 +13,12 @@ of 4,096 cells in eight 256x256 SRAMs, read over AHB-Lite.
 logic in its pin channels, and the M5 to M7 wiring over the SRAMs.*
 
 **Status: not signed off.** The partition `hbe_chan` signs off (`SIGNOFF PASS`, run P5, rebuilt byte-identical
-from a clean checkout today). The top level is routed to GDS in run T8 with no routing violation and hold met in
-both modes, but misses setup by 53.9 ps at SS after extraction (TNS -1,138 ps) on the map's read mux selects. T8 is
-the first `make signoff` from a clean checkout (commit cf1d1cb for the flow); its sign-off runs had not finished when
-this README was written, so the top's latest full sign-off is still that of run T4. `signoff/pending` lists each open
-item with its best figure and cause.
+and signed off again in a clean `make signoff` today). The top level is routed to GDS in run T8, the first
+`make signoff` from a clean checkout (flow at commit cf1d1cb), with hold met in func and flat core_clk skew within
+its limit, but its sign-off fails: setup misses by 53.9 ps at SS on the map's write-data and read-select paths, 45
+pins exceed the slew limit, and one clock mux placed with the wrong orientation breaks the grid, IR drop, LVS and
+routing checks (`runs/signoff/olearia_hbe_T8.txt`). `signoff/pending` lists each open item with its best figure and
+cause.
 
 ## Targets and results
 
@@ -41,7 +42,7 @@ item with its best figure and cause.
 | flat timing, func and shift | met | func setup -53.9 ps SS (missed), hold +2.9 ps FF; shift hold -26.2 ps SS, -31.1 ps FF (missed, from the scan_en pin into the partitions' SE pins) | T8 |
 | scan shift, all 24 chains, routed netlists | every chain shifts | PASS (20,424 scan flops) | T4, P5 |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | passes signoff's ir check at both levels (top fed at its bump sites on M9) | P5, T4 |
-| top sign-off (full run) | SIGNOFF PASS | FAIL: slack, electrical, sdc, record; DRC, LVS, IR drop, clocks, crossings, equivalence, gate simulation, coverage and mutants pass; 158.1 mW | T4 |
+| top sign-off (full run, `make signoff` from a clean checkout) | SIGNOFF PASS | FAIL: slack (setup -53.9 ps SS, shift hold -26.6 ps, shift removal -5.8 ps) and electrical (45 pins over 0.32 ns slew at SS) open; grid, IR drop, LVS and routing fail on one mis-oriented clock mux; 21 checks pass, among them DRC, clocks, sdc, crossings, equivalence, gate simulation, coverage, mutants, goals; 157.8 mW (estimate) | T8 |
 
 The runs are described in [runs/](runs/runs.rst). Flat figures come from `scripts/flat_timing.tcl` (both netlists,
 the partition's extracted parasitics on each copy and the top's, in sta), on run T8 with the P5 partition
