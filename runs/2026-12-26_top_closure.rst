@@ -249,3 +249,25 @@ Next steps, in order: the row orientation above (needs the top from the tree sta
 select register's output, whose scan flop has one size; and less lead on the SRAM clocks for the write-data paths,
 with hold repair on the SRAM inputs that then need it, or a pipeline stage on the write-data select, which is an RTL
 change after the freeze and needs its review first.
+
+T8's top sign-off (``runs/signoff/olearia_hbe_T8.txt``) ended ``SIGNOFF FAIL`` with 21 checks passed, DRC, clocks,
+sdc, crossings, equivalence, gate simulation, coverage, mutants and the outline and throughput goals among them. Open
+on the pending list: slack (setup -53.9 ps at SS; shift hold -26.6 ps from ``scan_in[23]`` into the first flop of a
+top chain; shift removal -5.8 ps from ``hresetn`` into the AHB reset synchronizer) and electrical (45 pins over
+0.32 ns of slew at SS, worst 0.578 ns on a repair buffer of the map crossings). Failed: grid, IR drop (no figure,
+because the grid is not in one piece), LVS and routing, all on the mis-oriented hclk mux. The sdc and record rows of
+the pending list had nothing left under them and were removed.
+
+A trial on T8's placement in the main build folder (6 threads, not a clean run) took the tree stage with the row
+orientation fix and the SRAM clock lead cut from 60 to 35 ps (``make TOP_SRAM_CLOCK_LEAD=35``) as far as global
+routing:
+
+.. code-block:: text
+
+   post_cts          SS setup WNS -14.7 ps TNS -117.4 ps, hold WNS 28.0 ps; FF hold 9.1 ps   (T8: -21.1 ps)
+   scan_hold         SS hold WNS 21.1 ps, FF hold WNS 15.0 ps
+   grt_before_repair SS setup WNS -44.9 ps TNS -5301.0 ps, FF hold 7.4 ps               (T8: -49.6 ps)
+   grt               SS setup WNS -16.9 ps TNS -661.3 ps, hold 35.5 ps; FF hold 14.5 ps  (T8: -27.0 ps)
+
+The lead buys about 10 ps at global routing with no hold cost at this stage. It is not committed: the FF hold of the
+SRAM inputs must first be read on an extracted layout.
