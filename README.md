@@ -31,7 +31,7 @@ cause.
 | partition sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS: setup +34.8 ps, hold +6.4 ps, DRC, LVS, IR drop, power 15.3 mW | P5 |
 | top setup and hold, func, routed and extracted | met | setup -53.9 ps SS (TNS -1,138 ps, missed), +260.1 ps FF; hold +18.8 ps SS, +1.2 ps FF | T8 |
 | top routing | no overflow, no violation | 0 overflow, 0 detailed-routing violations | T8 |
-| top hold, shift, after the shift repair | met | +20.6 ps SS, +14.9 ps FF (estimated parasitics) | T8 |
+| top hold and removal, shift, sign-off | met | hold -26.6 ps SS on 3 endpoints from `scan_in[23]`, removal -5.8 ps SS from `hresetn` (missed; T4: -149.3 ps) | T8 |
 | starting utilization | 54% partition, 52% top | 53.9%, 51.9% of the L | P1, T3 |
 | channels between partitions | at most 12 um | 8.10 um | T3 |
 | SLVT share | at most 35% | 15.5% partition, 6.5% top (routed) | P5, T4 |
@@ -41,7 +41,7 @@ cause.
 | capture spread per lane (flat, `make capture-report`) | at most 50 ps | PASS: 28.4 to 28.8 ps at SS, 12.3 to 13.0 ps at FF in every lane; capture slack 666 ps setup (SS), 448 ps hold (FF); tables in `runs/capture/` | T8 |
 | flat timing, func and shift | met | func setup -53.9 ps SS (missed), hold +2.9 ps FF; shift hold -26.2 ps SS, -31.1 ps FF (missed, from the scan_en pin into the partitions' SE pins) | T8 |
 | scan shift, all 24 chains, routed netlists | every chain shifts | PASS (20,424 scan flops) | T4, P5 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | passes signoff's ir check at both levels (top fed at its bump sites on M9) | P5, T4 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | passes signoff's ir check at both levels (top fed at its bump sites on M9); no figure on T8, whose grid is broken at one mux | P5, T4 |
 | top sign-off (full run, `make signoff` from a clean checkout) | SIGNOFF PASS | FAIL: slack (setup -53.9 ps SS, shift hold -26.6 ps, shift removal -5.8 ps) and electrical (45 pins over 0.32 ns slew at SS) open; grid, IR drop, LVS and routing fail on one mis-oriented clock mux; 21 checks pass, among them DRC, clocks, sdc, crossings, equivalence, gate simulation, coverage, mutants, goals; 157.8 mW (estimate) | T8 |
 
 The runs are described in [runs/](runs/runs.rst). Flat figures come from `scripts/flat_timing.tcl` (both netlists,
