@@ -271,3 +271,6 @@ routing:
 
 The lead buys about 10 ps at global routing with no hold cost at this stage. It is not committed: the FF hold of the
 SRAM inputs must first be read on an extracted layout.
+
+The whole-block scan shift (``scripts/scan_shift_sim.py``, all 24 chains through both routed netlists of T8) passed:
+``SCAN_SHIFT chains=24 cycles=1187 seconds=240 PASS``.

@@ -40,7 +40,7 @@ cause.
 | rx_clk insertion from the block pin (flat) | 120 to 220 ps | every rx_clk register of every lane: 168.4 to 208.4 ps at SS, 122.6 to 156.3 ps at FF | T8 |
 | capture spread per lane (flat, `make capture-report`) | at most 50 ps | PASS: 28.4 to 28.8 ps at SS, 12.3 to 13.0 ps at FF in every lane; capture slack 666 ps setup (SS), 448 ps hold (FF); tables in `runs/capture/` | T8 |
 | flat timing, func and shift | met | func setup -53.9 ps SS (missed), hold +2.9 ps FF; shift hold -26.2 ps SS, -31.1 ps FF (missed, from the scan_en pin into the partitions' SE pins) | T8 |
-| scan shift, all 24 chains, routed netlists | every chain shifts | PASS (20,424 scan flops) | T4, P5 |
+| scan shift, all 24 chains, routed netlists | every chain shifts | PASS (20,424 scan flops, 1,187 cycles) | T8, P5 |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | passes signoff's ir check at both levels (top fed at its bump sites on M9); no figure on T8, whose grid is broken at one mux | P5, T4 |
 | top sign-off (full run, `make signoff` from a clean checkout) | SIGNOFF PASS | FAIL: slack (setup -53.9 ps SS, shift hold -26.6 ps, shift removal -5.8 ps) and electrical (45 pins over 0.32 ns slew at SS) open; grid, IR drop, LVS and routing fail on one mis-oriented clock mux; 21 checks pass, among them DRC, clocks, sdc, crossings, equivalence, gate simulation, coverage, mutants, goals; 157.8 mW (estimate) | T8 |
 
@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the model tests, both testbenches with their coverage and mutants under `signoff`, the four-state reset
 simulation, the partition's flow through global placement with the floorplan check and an early sign-off, and the
 top's early sign-off on its synthesized netlist. It took 17 minutes (1,008 s) on this 15-core machine in a clean
-clone with an empty HOME, at commit 8dd274a.
+clone with an empty HOME, at commit 8dd274a, and 951 s at commit c8998a6.
 
 `make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run --record` on the
 partition and then on the top, and then the hand-off and the project's own checks (partition clock report, flat
