@@ -274,3 +274,9 @@ SRAM inputs must first be read on an extracted layout.
 
 The whole-block scan shift (``scripts/scan_shift_sim.py``, all 24 chains through both routed netlists of T8) passed:
 ``SCAN_SHIFT chains=24 cycles=1187 seconds=240 PASS``.
+
+``make handoff``, the step after the two sign-off runs, built and read back every view of T8 with P5
+(``runs/handoff/T8_readback.txt``, and the scan description ``runs/handoff/T8_olearia_hbe_scan.txt``). The
+steps after it (clock report, flat timing, capture report, scan, four-state, VT, channels, floorplan) were still
+running when this record was written; flat timing, the capture report and the scan shift were run on the same build
+separately, as given above.

@@ -42,6 +42,7 @@ cause.
 | flat timing, func and shift | met | func setup -53.9 ps SS (missed), hold +2.9 ps FF; shift hold -26.2 ps SS, -31.1 ps FF (missed, from the scan_en pin into the partitions' SE pins) | T8 |
 | scan shift, all 24 chains, routed netlists | every chain shifts | PASS (20,424 scan flops, 1,187 cycles) | T8, P5 |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | passes signoff's ir check at both levels (top fed at its bump sites on M9); no figure on T8, whose grid is broken at one mux | P5, T4 |
+| hand-off views, read back (`make handoff`) | every view reads back | PASS: LEF of the L, Liberty SS/TT/FF, stand-alone SDC per mode and level with a clean check_setup, GDS against the outline, scan description; `runs/handoff/` | T8, P5 |
 | top sign-off (full run, `make signoff` from a clean checkout) | SIGNOFF PASS | FAIL: slack (setup -53.9 ps SS, shift hold -26.6 ps, shift removal -5.8 ps) and electrical (45 pins over 0.32 ns slew at SS) open; grid, IR drop, LVS and routing fail on one mis-oriented clock mux; 21 checks pass, among them DRC, clocks, sdc, crossings, equivalence, gate simulation, coverage, mutants, goals; 157.8 mW (estimate) | T8 |
 
 The runs are described in [runs/](runs/runs.rst). Flat figures come from `scripts/flat_timing.tcl` (both netlists,
