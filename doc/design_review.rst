@@ -164,3 +164,32 @@ because each one gives wrong data, a missed target or a hung bus in ordinary use
      - An access that needs the core side ends with ERROR after 1,024 hclk cycles, and the request is marked
        abandoned until it is answered or the core side is reset.
      - olearia_hbe_tb test=clock_stop
+
+Change after the RTL freeze
+---------------------------
+
+Release 1.0 (run T10) missed setup at SS on 43 SRAM write-data inputs, because M1's in-flight compare decided
+``m4_write``, which chose the one write-data bus that fed all eight macros. The change gives each macro its own data
+select, made from registered state alone (``m4_valid`` and M4's macro number choose M4's data, otherwise the
+pending data). A reader with no part in the change read the statement of work, the plan and the changed map for
+failing cases. It found none, and it noted that the top bench reached the one case the new select depends on in
+two cycles of all its runs. DR-23 records it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-23
+     - A pending write drains to one macro in the same cycle that M4, blocked by M1's read of its own macro, moves
+       into the pending register. If a macro's data select looked at ``m4_valid`` alone, the pending macro would be
+       written with M4's data. No failing case was found in the changed design: a macro that M1 reads takes no
+       write in that cycle, so M4's data is right wherever M4 targets the written macro.
+     - high
+     - No design fix needed. The bench gains a directed case for this cycle, because a mutant that drops the macro
+       compare passed every run.
+     - olearia_hbe_tb test=merge, map proof (tb/proofs)

@@ -335,26 +335,51 @@ def pending_write_cells(rng, pool, sectors, repeats=30):
     return cells
 
 
+def drain_conflict_cells(rng, pool, pairs, rounds):
+    """Two macros take turns, two updates each, over four words per macro. Every word comes
+    round after eight updates, when it is out of flight and must be read. That read often
+    conflicts with M4's write of another word of its macro while the pending write holds a
+    word of the other macro, so M4 moves into the pending register as the old pending word
+    drains. The draining macro must then take the pending data and not M4's.
+
+    At 0.59 sets per core cycle the updates reach M1 one or two cycles apart, and never with
+    two one-cycle gaps around a single two-cycle gap, which a short fixed sequence for this
+    case needs. The rotation meets the case at any phase of rx_clk against core_clk."""
+    cells = []
+    for first, second in pairs:
+        words = [[Cell(macro, address, rng.randrange(2)) for address in pool[macro]]
+                 for macro in (first, second)]
+        for _ in range(rounds):
+            for index in (0, 2):
+                cells += [words[0][index], words[0][index + 1], words[1][index], words[1][index + 1]]
+    return cells
+
+
+DRAIN_CONFLICT_PAIRS = [(1, 0), (3, 6), (7, 2), (5, 4)]
+
+
 def merge_positions(rng, exact, turns, drain, striding):
-    """Hazard patterns, the pending-write order, and four words of macro 7 in turn, served at
-    the full rate, then drain sets of one word in macro 0 that empty the queue. Five and six
-    words of macro 7 in turn and a sector stride of 7 follow, each for turns or striding sets,
-    and these may be served slower."""
+    """Hazard patterns, the pending-write order, pending writes that drain as M4 moves in, and
+    four words of macro 7 in turn, served at the full rate, then drain sets of one word in
+    macro 0 that empty the queue. Five and six words of macro 7 in turn and a sector stride of
+    7 follow, each for turns or striding sets, and these may be served slower."""
     # four words per macro, so that no macro sees a fifth word in the full-rate group
     pool = word_pool(rng, 4)
 
-    # The pending-write block draws from a copy, so that the other runs keep their vectors.
-    # At DECIMATE 0 every set of the block is an update, and its six sets follow one another
-    # with no gap row, one set per rx cycle (1.6 ns), the densest the bench can offer. The
-    # sets therefore reach the map one or two core cycles apart, in a pattern that drifts
-    # from repeat to repeat. The bench cannot see the queue or the stages, so it cannot
-    # promise that the six meet in adjacent stages, only that they are consecutive updates.
+    # The pending-write blocks draw from a copy, so that the other runs keep their vectors.
+    # At DECIMATE 0 every set of a block is an update, and its sets follow one another with
+    # no gap row, one set per rx cycle (1.6 ns), the densest the bench can offer. The sets
+    # therefore reach the map one or two core cycles apart, in a pattern that drifts from
+    # repeat to repeat. The bench cannot see the queue or the stages, so it cannot promise
+    # that the sets of a repeat meet in adjacent stages, only that they are consecutive
+    # updates.
     directed = random.Random()
     directed.setstate(rng.getstate())
     macros = directed.sample(range(1, 7), 2)
     sectors = [directed.choice([sector for sector in range(256) if macro_of(sector) == macro])
                for macro in macros]
     block = pending_write_cells(directed, pool, sectors)
+    block += drain_conflict_cells(directed, pool, DRAIN_CONFLICT_PAIRS, 4)
 
     cells = hazard_cells(rng, exact, pool)
     cells += [Cell(7, pool[7][number % 4], rng.randrange(2)) for number in range(turns)]

@@ -35,7 +35,7 @@ module hbe_map (
   output logic [7:0]    ram_enable,
   output logic [7:0]    ram_write,
   output logic [63:0]   ram_address,
-  output logic [255:0]  ram_write_data,
+  output logic [2047:0] ram_write_data,
   input  logic [2047:0] ram_read_data
 );
 
@@ -516,16 +516,23 @@ module hbe_map (
   // Macro ports
   logic [7:0] write_address;
 
-  assign write_address  = m4_write ? m4_word[7:0] : pending_word[7:0];
-  assign ram_write_data = clear_busy ? 256'd0 : (m4_write ? m4_data : pending_data);
+  assign write_address = m4_write ? m4_word[7:0] : pending_word[7:0];
 
   for (genvar macro = 0; macro < 8; macro++) begin : g_port
     logic read_select;
     logic write_select;
+    logic m4_targets;
 
     assign read_select  = read_now && m1_word[10:8] == 3'(macro);
     assign write_select = (m4_write && m4_word[10:8] == 3'(macro))
                         || (pending_write && pending_word[10:8] == 3'(macro));
+
+    // Each macro takes its write data from registered state alone, so the M1 compare
+    // reaches only the enables and addresses. A macro that M1 reads takes no write in that
+    // cycle, so M4's data is the right choice whenever M4 targets this macro.
+    assign m4_targets = m4_valid && m4_word[10:8] == 3'(macro);
+    assign ram_write_data[256*macro +: 256] = clear_busy ? 256'd0
+                                            : (m4_targets ? m4_data : pending_data);
 
     assign ram_enable[macro] = clear_busy || read_select || write_select;
     assign ram_write[macro]  = clear_busy || write_select;

@@ -391,7 +391,7 @@ module olearia_hbe (
   logic [7:0]    ram_enable;
   logic [7:0]    ram_write;
   logic [63:0]   ram_address;
-  logic [255:0]  ram_write_data;
+  logic [2047:0] ram_write_data;
   logic [2047:0] ram_read_data;
 
   hbe_cell_index u_cell_index (
@@ -439,7 +439,7 @@ module olearia_hbe (
     .chip_enable  (ram_enable[0]),
     .write_enable (ram_write[0]),
     .address      (ram_address[7:0]),
-    .write_data   (ram_write_data),
+    .write_data   (ram_write_data[255:0]),
     .read_data    (ram_read_data[255:0])
   );
 
@@ -448,7 +448,7 @@ module olearia_hbe (
     .chip_enable  (ram_enable[1]),
     .write_enable (ram_write[1]),
     .address      (ram_address[15:8]),
-    .write_data   (ram_write_data),
+    .write_data   (ram_write_data[511:256]),
     .read_data    (ram_read_data[511:256])
   );
 
@@ -457,7 +457,7 @@ module olearia_hbe (
     .chip_enable  (ram_enable[2]),
     .write_enable (ram_write[2]),
     .address      (ram_address[23:16]),
-    .write_data   (ram_write_data),
+    .write_data   (ram_write_data[767:512]),
     .read_data    (ram_read_data[767:512])
   );
 
@@ -466,7 +466,7 @@ module olearia_hbe (
     .chip_enable  (ram_enable[3]),
     .write_enable (ram_write[3]),
     .address      (ram_address[31:24]),
-    .write_data   (ram_write_data),
+    .write_data   (ram_write_data[1023:768]),
     .read_data    (ram_read_data[1023:768])
   );
 
@@ -475,7 +475,7 @@ module olearia_hbe (
     .chip_enable  (ram_enable[4]),
     .write_enable (ram_write[4]),
     .address      (ram_address[39:32]),
-    .write_data   (ram_write_data),
+    .write_data   (ram_write_data[1279:1024]),
     .read_data    (ram_read_data[1279:1024])
   );
 
@@ -484,7 +484,7 @@ module olearia_hbe (
     .chip_enable  (ram_enable[5]),
     .write_enable (ram_write[5]),
     .address      (ram_address[47:40]),
-    .write_data   (ram_write_data),
+    .write_data   (ram_write_data[1535:1280]),
     .read_data    (ram_read_data[1535:1280])
   );
 
@@ -493,7 +493,7 @@ module olearia_hbe (
     .chip_enable  (ram_enable[6]),
     .write_enable (ram_write[6]),
     .address      (ram_address[55:48]),
-    .write_data   (ram_write_data),
+    .write_data   (ram_write_data[1791:1536]),
     .read_data    (ram_read_data[1791:1536])
   );
 
@@ -502,7 +502,7 @@ module olearia_hbe (
     .chip_enable  (ram_enable[7]),
     .write_enable (ram_write[7]),
     .address      (ram_address[63:56]),
-    .write_data   (ram_write_data),
+    .write_data   (ram_write_data[2047:1792]),
     .read_data    (ram_read_data[2047:1792])
   );
 

@@ -1,6 +1,8 @@
 // The map pipeline before the M1 source decision (hbe_map_before, the RTL of commit
 // f2130b0 that run_proofs.sh extracts) against the current hbe_map. Both read the same
-// free SRAM data. Every output is compared in every cycle, from a reset in the first cycle.
+// free SRAM data. Every output is compared in every cycle, from a reset in the first cycle,
+// except the write data. The current version drives a bus per macro, and each bus must equal
+// the old shared bus only in cycles where the old version writes that macro.
 module map_miter (
   input logic          clk,
   input logic          rst_n,
@@ -21,6 +23,8 @@ module map_miter (
 
   // Both versions, each with its own outputs
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    localparam int DATA_WIDTH = copy == 0 ? 256 : 2048;
+
     logic         snapshot_done;
     logic [127:0] snapshot_data;
     logic         clear_busy;
@@ -32,7 +36,7 @@ module map_miter (
     logic [7:0]   ram_enable;
     logic [7:0]   ram_write;
     logic [63:0]  ram_address;
-    logic [255:0] ram_write_data;
+    logic [DATA_WIDTH-1:0] ram_write_data;
 
     if (copy == 0) begin : g_before
       hbe_map_before u_map (.*);
@@ -54,7 +58,7 @@ module map_miter (
     end
   end
 
-  // Every output in every cycle, from the first cycle on
+  // Every output but the write data, in every cycle from the first on
   always_comb begin
     begin : g_outputs
       assert (g_copy[0].snapshot_done == g_copy[1].snapshot_done);
@@ -67,13 +71,16 @@ module map_miter (
       assert (g_copy[0].ram_enable == g_copy[1].ram_enable);
       assert (g_copy[0].ram_write == g_copy[1].ram_write);
       assert (g_copy[0].snapshot_data == g_copy[1].snapshot_data);
-      assert (g_copy[0].ram_write_data == g_copy[1].ram_write_data);
     end
   end
 
-  for (genvar macro = 0; macro < 8; macro++) begin : g_address
+  // Address of each macro, and its write data while it is written
+  for (genvar macro = 0; macro < 8; macro++) begin : g_macro
     always_comb begin
       assert (g_copy[0].ram_address[8*macro +: 8] == g_copy[1].ram_address[8*macro +: 8]);
+      if (g_copy[0].ram_write[macro]) begin
+        assert (g_copy[1].ram_write_data[256*macro +: 256] == g_copy[0].ram_write_data);
+      end
     end
   end
 

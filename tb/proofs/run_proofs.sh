@@ -20,7 +20,7 @@ chan_core:filter_reset:pass filter_pair:filter_reset:pass chan_core:core_reset:f
 chan_core:reach:pass chan_core:gate_reach:pass chan_core:filter_reach:pass
 chan_lane:reach:pass chan_lane:none:pass chan_lane:capture_valid:fail chan_lane:capture_enable:pass:900
 chan_lane:capture_enable_reach:pass
-map:equal:pass"
+map:equal:pass:900"
 if [ $# -gt 0 ]; then
   tasks="$*"
 fi
