@@ -240,6 +240,8 @@ ci: ci-model ci-bench check-four-state ci-flow ci-top-early
 # Both levels are built to GDS and views, then the signoff command runs on the partition (whose
 # report the top's levels check reads) and on the top, and after it the hand-off and the project's own
 # checks. Every step runs even when an earlier one fails, and the summary lists each step's status.
+# A signoff step is listed by the verdict line that the command printed, because SIGNOFF OPEN
+# exits 0 and would otherwise read as a pass. Only SIGNOFF PASS counts as one.
 SIGNOFF_STEPS := \
   "signoff run $(CHAN_SIGNOFF) -j 8 --record" \
   "signoff run $(TOP_SIGNOFF) -j 8 --record" \
@@ -259,7 +261,14 @@ signoff: chan-gds chan-views gds-top
 	@status=0; : > $(BUILD)/signoff/summary.txt; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
-	  if sh -c "$$step"; then result=PASS; else result=FAIL; status=1; fi; \
-	  echo "$$result  $$step" >> $(BUILD)/signoff/summary.txt; \
+	  { sh -c "$$step"; echo $$? > $(BUILD)/signoff/step.rc; } 2>&1 | tee $(BUILD)/signoff/step.log; \
+	  if [ "$$(cat $(BUILD)/signoff/step.rc)" = 0 ]; then result=PASS; else result=FAIL; status=1; fi; \
+	  case "$$step" in "signoff run"*) \
+	    verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/step.log | tail -n 1); \
+	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) result=FAIL; status=1 ;; esac; \
+	    echo "$$result  $$step" >> $(BUILD)/signoff/summary.txt; \
+	    echo "      $${verdict:-no verdict line}" >> $(BUILD)/signoff/summary.txt ;; \
+	  *) echo "$$result  $$step" >> $(BUILD)/signoff/summary.txt ;; \
+	  esac; \
 	done; \
 	cat $(BUILD)/signoff/summary.txt; exit $$status
