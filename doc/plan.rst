@@ -209,6 +209,15 @@ full, M1 stalls for one cycle, which frees the macro port for a write. A pending
 of its word reaches M4, so an old value cannot overwrite a newer one. A map clear invalidates the queue, M1 to M4
 and the pending write together.
 
+Only one write reaches the macros in a cycle, either M4's or the pending one, and which of the two it is depends
+on M1's read. Each macro therefore takes its write data from registered state alone: M4's data when M4 holds a
+word of that macro, the pending data otherwise, and zero during a clear. This is right whenever the macro is
+written, because a macro that M1 reads takes no write in that cycle, so M4's word moves to the pending register
+only when M1 reads M4's own macro. M1's compare then reaches only the enables and addresses (64 address and 16
+enable pins) and not the 2,048 data pins. The cost is a 256-bit AND-OR beside each macro and two 256-bit buses,
+M4's and the pending data, into both pin channels instead of one. Release 1.0 still had one shared data bus chosen
+by ``m4_write``, which missed setup by 21.9 ps at SS (run T10, design review DR-23).
+
 Sector interleave
 ~~~~~~~~~~~~~~~~~
 

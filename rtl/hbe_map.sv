@@ -522,6 +522,8 @@ module hbe_map (
     logic read_select;
     logic write_select;
     logic m4_targets;
+    logic take_m4;
+    logic take_pending;
 
     assign read_select  = read_now && m1_word[10:8] == 3'(macro);
     assign write_select = (m4_write && m4_word[10:8] == 3'(macro))
@@ -529,10 +531,13 @@ module hbe_map (
 
     // Each macro takes its write data from registered state alone, so the M1 compare
     // reaches only the enables and addresses. A macro that M1 reads takes no write in that
-    // cycle, so M4's data is the right choice whenever M4 targets this macro.
-    assign m4_targets = m4_valid && m4_word[10:8] == 3'(macro);
-    assign ram_write_data[256*macro +: 256] = clear_busy ? 256'd0
-                                            : (m4_targets ? m4_data : pending_data);
+    // cycle, so M4's data is the right choice whenever M4 targets this macro. The AND-OR
+    // form maps each bit to one gate beside its macro, where the mux form took two.
+    assign m4_targets   = m4_valid && m4_word[10:8] == 3'(macro);
+    assign take_m4      = !clear_busy && m4_targets;
+    assign take_pending = !clear_busy && !m4_targets;
+    assign ram_write_data[256*macro +: 256] = ({256{take_m4}} & m4_data)
+                                            | ({256{take_pending}} & pending_data);
 
     assign ram_enable[macro] = clear_busy || read_select || write_select;
     assign ram_write[macro]  = clear_busy || write_select;
