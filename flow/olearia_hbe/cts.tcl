@@ -357,9 +357,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # Early clock for the write select
-# The SRAM write data and enables wait on M1's in-flight compare, and its registers sat on late
-# leaves (run T9 after the tree: m1_word at 460 ps against a 390 ps SRAM clock, write data -19 ps
-# at SS). Those registers get drivers of their own, at most TOP_SELECT_CLOCK_LOADS each, on the
+# The SRAM enables and addresses wait on M1's in-flight compare (until run T10 the write data as
+# well), and its registers sat on late leaves (run T9 after the tree: m1_word at 460 ps against a
+# 390 ps SRAM clock, write data -19 ps at SS). Those registers get drivers of their own, at most TOP_SELECT_CLOCK_LOADS each, on the
 # tree net whose arrival is closest to the register mean less TOP_SELECT_CLOCK_LEAD, as for the
 # SRAMs. Their inputs come from the queue head, from each other and from the clear and reset
 # controls, so the earlier capture costs setup on few paths, and repair pays the earlier launch
@@ -391,15 +391,7 @@ set group 0
 set select_drivers {}
 for {set first 0} {$first < [llength $select_pins]} {incr first $::env(TOP_SELECT_CLOCK_LOADS)} {
   set members [lrange $select_pins $first [expr {$first + $::env(TOP_SELECT_CLOCK_LOADS) - 1}]]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $members {
-    lassign [$iterm getAvgXY] - x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set center_x [expr {$sum_x / [llength $members]}]
-  set center_y [expr {$sum_y / [llength $members]}]
+  lassign [pins_centre $members] center_x center_y
   set best {}
   foreach {inst arrival} $candidates {
     lassign [$inst getLocation] x y

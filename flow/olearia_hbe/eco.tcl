@@ -17,8 +17,11 @@ load_stage route
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set ::clock_tree_built 1
+# The SDC picks the register nearest the mean clock arrival as each port budget's reference when
+# it is read, so the extraction is read first, as in sign-off. Read on bare wires, the pick for
+# scan_in[23] sat 48 ps later than sign-off's (run T10).
+read_spef $build_dir/eco_route.spef
 read_constraints func
-read_spef $build_dir/eco_routed.spef
 set_dont_use $::env(TOP_REPAIR_DONT_USE)
 set_dont_touch [get_cells {u_core_trunk_* u_test_trunk_* u_core_tree_delay* u_hclk_tree_delay* u_map_ram_clock* u_map_select_clock*}]
 stage_summary eco_routed
@@ -38,19 +41,16 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
 }
 
 # Cells before the repair, by name, with their footprint (the master without its Vt) and location
-proc footprint {inst} {
-  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] "" name
-  return $name
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [footprint $inst] {*}[$inst getLocation]]
-}
+source $::env(HBE_ROOT)/flow/olearia_hbe/eco_procs.tcl
+set before [cell_record]
 
 # Slew first, because repair_design stopped on the router's restored guides (RSZ-0074) once
-# cells had been swapped.
+# cells had been swapped. The held scan nets are repaired too (run T10: 0.355 ns at FF on the SE
+# pins of lane 3's aligner words, on a net that both modes hold constant). The plan's 80 um
+# repeater spacing is not asked for here: on T10's routed database it found 720 long wires and
+# inserted 732 buffers, and routing that many nets again is what lost setup in T8's ECO.
 global_route -start_incremental
-repair_design -slew_margin $::env(TOP_SLEW_MARGIN)
+repair_routed_slew 0
 
 # Setup by Vt swaps first, because a Vt flavour has the same pins and its nets keep their wires
 # below. With every move allowed, run T8's ECO brought setup to +10.2 ps on the extracted
@@ -65,46 +65,11 @@ repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_buffering -ski
 # hold by 1.2 ps, the full margin asked for 896 buffers and as many nets to route again.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
-# Only new and resized cells move in legalization.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint $inst]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Wires of every net on a new, resized or moved cell
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [footprint $inst] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "olearia_hbe eco: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
+# Only new and resized cells move in legalization, and only the nets on new, resized or moved
+# cells are routed again.
+set changed [legalize_changed $before]
+set nets [unroute_changed $before]
+puts "olearia_hbe eco: $changed new or resized cells, $nets nets to route again"
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 global_connect

@@ -1,7 +1,9 @@
-# Parasitics of the routed top for the ECO stage, in a session of its own
+# Parasitics of a routed top database (HBE_EXTRACT_STAGE, route by default) for an ECO pass, in a
+# session of its own
 
 source $::env(HBE_ROOT)/flow/common/setup.tcl
 set_thread_count $::env(TOP_THREADS)
-load_stage route
+set stage [expr {[info exists ::env(HBE_EXTRACT_STAGE)] ? $::env(HBE_EXTRACT_STAGE) : "route"}]
+load_stage $stage
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_routed.spef
+write_spef $build_dir/eco_${stage}.spef

@@ -3,7 +3,7 @@
 source $::env(HBE_ROOT)/flow/common/setup.tcl
 source $::env(HBE_ROOT)/flow/hbe_chan/summary.tcl
 set_thread_count $::env(TOP_THREADS)
-load_stage eco
+load_stage eco_shift
 
 # Fillers only, because decaps placed after routing can break spacing to the wires.
 filler_placement $::env(TOP_FILL_CELLS)
@@ -20,6 +20,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 
 set ::clock_tree_built 1
-read_constraints func
 read_spef $build_dir/final.spef
+read_constraints func
 stage_summary final

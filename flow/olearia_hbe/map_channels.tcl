@@ -117,6 +117,18 @@ proc map_channel_buffers {buffer_cell} {
   puts "map channels: $count channel buffers, $outputs of them on SRAM outputs"
 }
 
+# Mean location of pins in DBU
+proc pins_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # A buffer at (x, y) in DBU that takes over the given loads of a net, on a net of its own
 proc buffer_loads {net loads master name x y} {
   set block [ord::get_db_block]

@@ -77,16 +77,18 @@ $(TOP)/cts.odb: $(TOP)/placed.odb flow/olearia_hbe/cts.tcl flow/olearia_hbe/map_
     TOP_SELECT_REGISTERS TOP_SELECT_CLOCK_LEAD TOP_SELECT_CLOCK_LOADS)
 	$(call run_stage,$(TOP_OPENROAD) flow/olearia_hbe/cts.tcl)
 
-$(TOP)/post_cts.odb: $(TOP)/cts.odb flow/olearia_hbe/post_cts.tcl $(TOP_BACKEND_TCL) \
+$(TOP)/post_cts.odb: $(TOP)/cts.odb flow/olearia_hbe/post_cts.tcl flow/olearia_hbe/scan_enable.tcl \
+  flow/olearia_hbe/map_channels.tcl $(TOP_BACKEND_TCL) \
   $(call settings,$(TOP)/settings/post_cts,TOP_REPAIR_DONT_USE TOP_CLOCK_WIRE_RC TOP_SETUP_MARGIN TOP_HOLD_MARGIN \
-    TOP_MAX_WIRE_LENGTH TOP_SLEW_MARGIN)
+    TOP_MAX_WIRE_LENGTH TOP_SLEW_MARGIN TOP_SCAN_ENABLE_LOADS TOP_SCAN_ENABLE_BUFFER)
 	$(call run_stage,$(TOP_OPENROAD) flow/olearia_hbe/post_cts.tcl)
 
-$(TOP)/scan_hold.odb: $(TOP)/post_cts.odb flow/olearia_hbe/scan_hold.tcl $(TOP_BACKEND_TCL) \
+$(TOP)/scan_hold.odb: $(TOP)/post_cts.odb flow/olearia_hbe/scan_hold.tcl flow/olearia_hbe/eco_procs.tcl \
+  flow/olearia_hbe/map_channels.tcl $(TOP_BACKEND_TCL) \
   $(call settings,$(TOP)/settings/scan_hold,TOP_REPAIR_DONT_USE TOP_CLOCK_WIRE_RC TOP_HOLD_MARGIN TOP_SHIFT_DELAY_BUFFER)
 	$(call run_stage,$(TOP_OPENROAD) flow/olearia_hbe/scan_hold.tcl)
 
-$(TOP)/grt.odb: $(TOP)/scan_hold.odb flow/olearia_hbe/route.tcl $(TOP_BACKEND_TCL) \
+$(TOP)/grt.odb: $(TOP)/scan_hold.odb flow/olearia_hbe/route.tcl flow/olearia_hbe/layer_rc.tcl $(TOP_BACKEND_TCL) \
   $(call settings,$(TOP)/settings/grt,TOP_REPAIR_DONT_USE TOP_SLEW_MARGIN TOP_ROUTE_ADJUSTMENT TOP_ROUTE_ADJUSTMENT_UPPER \
     TOP_ROUTE_CRITICAL_NETS TOP_SETUP_MARGIN TOP_HOLD_MARGIN)
 	$(call run_stage,HBE_STEP=global $(TOP_OPENROAD) flow/olearia_hbe/route.tcl)
@@ -96,13 +98,24 @@ $(TOP)/route.odb: $(TOP)/grt.odb flow/olearia_hbe/route.tcl $(TOP_TCL) \
 	$(call run_stage,HBE_STEP=detail $(TOP_OPENROAD) flow/olearia_hbe/route.tcl)
 
 # Repair on extracted parasitics, and routing of what it changed, where the routed design misses
-$(TOP)/eco.odb: $(TOP)/route.odb flow/olearia_hbe/eco.tcl $(TOP_BACKEND_TCL) \
+$(TOP)/eco.odb: $(TOP)/route.odb flow/olearia_hbe/eco.tcl flow/olearia_hbe/extract.tcl \
+  flow/olearia_hbe/eco_procs.tcl $(TOP_BACKEND_TCL) \
   $(call settings,$(TOP)/settings/eco,TOP_REPAIR_DONT_USE TOP_SLEW_MARGIN TOP_SETUP_MARGIN TOP_HOLD_MARGIN \
     TOP_ROUTE_ITERATIONS)
 	$(call run_stage,$(TOP_OPENROAD) flow/olearia_hbe/eco.tcl)
 
+# The same in shift mode, after the func pass
+$(TOP)/eco_shift.odb: $(TOP)/eco.odb flow/olearia_hbe/eco_shift.tcl flow/olearia_hbe/extract.tcl \
+  flow/olearia_hbe/eco_procs.tcl flow/olearia_hbe/map_channels.tcl $(TOP_BACKEND_TCL) \
+  $(call settings,$(TOP)/settings/eco_shift,TOP_REPAIR_DONT_USE TOP_SLEW_MARGIN TOP_HOLD_MARGIN \
+    TOP_SHIFT_DELAY_BUFFER TOP_ROUTE_ITERATIONS)
+	$(call run_stage,HBE_CORNERS=SS HBE_ECO_INPUT=eco HBE_ECO_OUTPUT=eco_shift_SS \
+	    $(TOP_OPENROAD) flow/olearia_hbe/eco_shift.tcl && \
+	  HBE_CORNERS=FF HBE_ECO_INPUT=eco_shift_SS HBE_ECO_OUTPUT=eco_shift \
+	    $(TOP_OPENROAD) flow/olearia_hbe/eco_shift.tcl)
+
 # final.def, final.v and final.spef are written with final.odb.
-$(TOP)/final.odb: $(TOP)/eco.odb flow/olearia_hbe/final.tcl $(TOP_BACKEND_TCL) \
+$(TOP)/final.odb: $(TOP)/eco_shift.odb flow/olearia_hbe/final.tcl $(TOP_BACKEND_TCL) \
   $(call settings,$(TOP)/settings/final,TOP_FILL_CELLS)
 	$(call run_stage,$(TOP_OPENROAD) flow/olearia_hbe/final.tcl)
 

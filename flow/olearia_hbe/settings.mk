@@ -31,7 +31,7 @@ export TOP_TRUNK_SIZES = $(foreach x,4 6f 8 12f 16f 24,BUFx$(x)_ASAP7_75t_SL)
 # write data -29 ps, with 24 ps of FF hold at the write inputs, so the lead is cut to 35 ps.
 export TOP_SRAM_CLOCK_LEAD = 35
 export TOP_SRAM_DRIVER_DELAY = 30
-# M1's compare registers, clocked early for the SRAM write select
+# M1's compare registers, clocked early for the SRAM enables and addresses
 export TOP_SELECT_REGISTERS = $(foreach stage,m1 m2 m3 run m4 pending,u_map/$(stage)_word* u_map/$(stage)_valid*)
 export TOP_SELECT_CLOCK_LEAD = 20
 export TOP_SELECT_CLOCK_LOADS = 16
@@ -49,6 +49,9 @@ export TOP_REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 # Slew is repaired to 80% of the limit before routing, because routed wires came out longer
 # (run T8: 45 pins over 0.32 ns at SS after extraction).
 export TOP_SLEW_MARGIN = 20
+# SE pins a scan enable buffer drives at most, in local clusters after the tree
+export TOP_SCAN_ENABLE_LOADS = 16
+export TOP_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_SETUP_MARGIN = 10
 export TOP_HOLD_MARGIN = 15
 # Shift-mode delay stages on scan_en into each partition and on the resets, added by the hold
