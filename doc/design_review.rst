@@ -173,7 +173,10 @@ Release 1.0 (run T10) missed setup at SS on 43 SRAM write-data inputs, because M
 select, made from registered state alone (``m4_valid`` and M4's macro number choose M4's data, otherwise the
 pending data). A reader with no part in the change read the statement of work, the plan and the changed map for
 failing cases. It found none, and it noted that the top bench reached the one case the new select depends on in
-two cycles of all its runs. DR-23 records it.
+two cycles of all its runs. DR-23 records it. The first trial with that change overflowed in global routing on M6
+over SRAMs 2 and 3, where M4's and the pending data both crossed to the east channel with the east SRAMs' read
+data, so the east SRAMs now take the pending data from a copy of their own (DR-24, read by another reader with no
+part in it).
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +196,13 @@ two cycles of all its runs. DR-23 records it.
      - No design fix needed. The bench gains a directed case for this cycle, because a mutant that drops the macro
        compare passed every run.
      - olearia_hbe_tb test=merge, map proof (tb/proofs)
+   * - DR-24
+     - The east pin channel's SRAMs (4 to 7) take the pending data from a copy that loads only words of those
+       SRAMs. If the copy missed a load, or loaded on a direct M4 write, an east pending write would carry stale
+       data. No failing case was found: the copy loads on the same event as the pending register, whenever the
+       new pending word is an east one, so it holds the pending data whenever an east SRAM can take it.
+     - high
+     - No design fix needed. If the copy's load lost its macro condition, it would write the same data and
+       synthesis would fold it back into the pending register, which undoes the routing gain without any test
+       failing. The routed netlist is therefore checked for the copy's 256 registers.
+     - map proof (tb/proofs, with the copy's invariant as a lemma), olearia_hbe_tb test=merge

@@ -214,9 +214,12 @@ on M1's read. Each macro therefore takes its write data from registered state al
 word of that macro, the pending data otherwise, and zero during a clear. This is right whenever the macro is
 written, because a macro that M1 reads takes no write in that cycle, so M4's word moves to the pending register
 only when M1 reads M4's own macro. M1's compare then reaches only the enables and addresses (64 address and 16
-enable pins) and not the 2,048 data pins. The cost is a 256-bit AND-OR beside each macro and two 256-bit buses,
-M4's and the pending data, into both pin channels instead of one. Release 1.0 still had one shared data bus chosen
-by ``m4_write``, which missed setup by 21.9 ps at SS (run T10, design review DR-23).
+enable pins) and not the 2,048 data pins. The cost is a 256-bit AND-OR beside each macro. The east channel's
+SRAMs (4 to 7) take the pending data from a copy of the pending register that loads only their words, so that only
+M4's data crosses the SRAM columns, as the one shared bus did before. With both buses crossing, global routing
+overflowed on M6 over SRAMs 2 and 3 (2,058 of 2,810 overflowing edges after five rip-up passes, run T12). Release
+1.0 still had one shared data bus chosen by ``m4_write``, which missed setup by 21.9 ps at SS (run T10, design
+reviews DR-23 and DR-24).
 
 Sector interleave
 ~~~~~~~~~~~~~~~~~

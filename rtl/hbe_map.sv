@@ -497,6 +497,25 @@ module hbe_map (
     end
   end
 
+  // The east pin channel's macros (4 to 7) take the pending data from a copy of their own, which
+  // loads only words of those macros, so that M4's data alone crosses the SRAM columns. Whenever
+  // the pending word belongs to one of them, the copy holds its data.
+  logic [255:0] pending_east_data;
+
+  always_ff @(posedge clk) begin
+    if (m4_to_pending && m4_word[10]) begin
+      pending_east_data <= m4_data;
+    end
+  end
+
+`ifdef FORMAL
+  always_comb begin
+    if (pending_valid && pending_word[10]) begin
+      assert (pending_east_data == pending_data);
+    end
+  end
+`endif
+
   // Map clear
   logic [7:0] clear_address;
 
@@ -524,6 +543,7 @@ module hbe_map (
     logic m4_targets;
     logic take_m4;
     logic take_pending;
+    logic [255:0] pending_source;
 
     assign read_select  = read_now && m1_word[10:8] == 3'(macro);
     assign write_select = (m4_write && m4_word[10:8] == 3'(macro))
@@ -536,8 +556,9 @@ module hbe_map (
     assign m4_targets   = m4_valid && m4_word[10:8] == 3'(macro);
     assign take_m4      = !clear_busy && m4_targets;
     assign take_pending = !clear_busy && !m4_targets;
+    assign pending_source = macro < 4 ? pending_data : pending_east_data;
     assign ram_write_data[256*macro +: 256] = ({256{take_m4}} & m4_data)
-                                            | ({256{take_pending}} & pending_data);
+                                            | ({256{take_pending}} & pending_source);
 
     assign ram_enable[macro] = clear_busy || read_select || write_select;
     assign ram_write[macro]  = clear_busy || write_select;

@@ -11,7 +11,7 @@ depth 2
 smtbmc --nopresat yices
 
 [script]
-read_slang --top map_miter hbe_map_queue.sv hbe_map_cell_add_before.sv hbe_map_before.sv hbe_map_cell_add.sv hbe_map.sv map_miter.sv
+read_slang -D FORMAL --top map_miter hbe_map_queue.sv hbe_map_cell_add_before.sv hbe_map_before.sv hbe_map_cell_add.sv hbe_map.sv map_miter.sv
 prep -flatten -top map_miter
 setundef -zero -init
 memory_map

@@ -111,11 +111,12 @@ needs a reason from a report, a review or a failing test, named in its commit. A
 253 of 253 lines and 75 of 75 branches of the partition, and 777 of 781 lines and 335 of 337 branches of the top
 (coverage check of the CI run). CI runs that check on every change from the freeze on.
 
-One change came after the freeze (commits `c91835c` and `1bc55cc`): each map SRAM takes its write data from
-registered state, M4's data or the pending data, instead of one bus chosen by M1's in-flight compare. Its reason is
-release 1.0's sign-off report (setup -21.9 ps at SS on 43 SRAM write-data inputs). It has design review DR-23, a new
-directed block in the top bench's `merge` case that a mutant dropping the macro compare fails, and the map proof
-redone with the data checked at each macro where it is written.
+One change came after the freeze, in three commits: each map SRAM takes its write data from registered state, M4's
+data or the pending data, instead of one bus chosen by M1's in-flight compare, and the east pin channel's SRAMs take
+the pending data from a copy of their own. Its reasons are release 1.0's sign-off report (setup -21.9 ps at SS on
+43 SRAM write-data inputs) and the global-route overflow of the first trial (run T12). It has design reviews DR-23
+and DR-24, a new directed block in the top bench's `merge` case that a mutant dropping the macro compare fails,
+and the map proof redone with the data checked at each macro where it is written.
 
 ## Open items
 
