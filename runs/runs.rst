@@ -22,7 +22,7 @@ T4     olearia_hbe  routed, filled, GDS  -249.4 ps     -21,463 ps    -30.7 ps   
 T5     olearia_hbe  shift hold repair    -12.5 ps      -25.5 ps      -158.5 ps    -         -        7,984 um2
                     (stopped, 901b4e4)   (after tree)                 (shift)
 T6     olearia_hbe  clock trees          -107.9 ps     -20,891 ps    -142.9 ps    -         -        7,339 um2
-                    (stopped, 0f21e87)   (before repair)              (shift)
+                    (stopped, 0f21e87)   (pre-repair)                 (shift)
 T7     olearia_hbe  global route         -170.0 ps     -7,653 ps     -17.5 ps     0         -        7,892 um2
                     (stopped, 77b8afc)
 T8     olearia_hbe  routed, filled, GDS  -53.9 ps      -1,138 ps     +1.2 ps      0         0        7,878 um2
@@ -30,8 +30,18 @@ T8     olearia_hbe  routed, filled, GDS  -53.9 ps      -1,138 ps     +1.2 ps    
 T9     olearia_hbe  global route         -23.5 ps      -529 ps       +14.7 ps     0         0        7,898 um2
                     (6e6172b; routed
                     database lost)
-T10    olearia_hbe  routed, ECO, filled, -21.9 ps      -534 ps       +5.5 ps      0         0        7,906 um2
+T10    olearia_hbe  routed, ECO, fill,   -21.9 ps      -534 ps       +5.5 ps      0         0        7,906 um2
                     GDS (6474646)
+T11    olearia_hbe  global route         -7.3 ps       -12 ps        +13.9 ps     stopped   -        8,219 um2
+                    (stopped, c91835c)   (after tree)
+T12    olearia_hbe  global route         +12.8 ps      0             +14.2 ps     2,810     -        8,168 um2
+                    (stopped, c8b358e)   (after tree)                             after 5
+E1     olearia_hbe  func ECO on a copy   +10.1 ps      -             +5.0 ps      -         -        -
+                    of T10 (c8b358e)     (estimate)
+E2     olearia_hbe  shift ECO on E1      -             -             shift -27.1  -         -        -
+                    (c8b358e)                                        to +17.1
+T13    olearia_hbe  global route         +10.6 ps      0             +3.8 ps      1,461     -        8,270 um2
+                    (72d5680)            (after tree)                             after 5
 =====  ===========  ===================  ============  ============  ===========  ========  =======  ==========
 
 Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rst`` (P2, P3),
@@ -39,7 +49,9 @@ Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rs
 ``2026-12-25_top_route.rst`` (T4), ``2026-12-26_top_closure.rst`` (T5 to T10), ``2026-12-25_benches.rst`` (testbenches, coverage, mutants),
 ``2026-12-26_benches.rst`` (reset cases, random starts, proof harnesses of the surviving mutants),
 ``2026-12-26_mutant_proofs.rst`` (proofs of three surviving mutants and of the map pipeline change),
-``2026-12-26_flat_timing.rst`` (flat timing with one clock per register and the per-lane capture report, on T4).
+``2026-12-26_flat_timing.rst`` (flat timing with one clock per register and the per-lane capture report, on T4),
+``2026-12-27_grt_correlation.rst`` (global-route estimate against extraction on T10),
+``2026-12-27_top_closure_1_1.rst`` (T11 to T13, E1 and E2).
 Pictures: ``img/hbe_chan_placed.png`` (P1), ``img/hbe_chan_final.png`` (P5), ``img/olearia_hbe_placed.png`` (T3),
 ``img/olearia_hbe_final.png`` (T4), ``img/olearia_hbe_final_T8.png`` (T8), ``img/olearia_hbe_final_T10.png`` (T10).
 

@@ -24,6 +24,18 @@ which stay open in `signoff/pending` (`runs/signoff/olearia_hbe_T10.txt`):
   `scan_in[23]` and shift removal -5.4 ps from `hresetn`;
 - electrical: 17 pins over the 0.32 ns slew limit at SS (25 at FF), worst 0.432 ns.
 
+**Since release 1.0** (not yet built by a release run). Each map SRAM takes its write data from registered state,
+so M1's in-flight compare no longer reaches the 2,048 SRAM data pins, and the east pin channel's SRAMs take the
+pending data from a copy of their own (change after the freeze, below). Every top stage after the tree reads its
+parasitics before the SDC, which picks the port budgets' reference registers when it is read; that was why the
+shift stage met the `scan_in[23]` hold that sign-off missed. A shift ECO stage after the func ECO times each
+corner alone on the extraction, as sign-off does, and repairs shift hold, removal and the scan enables. Slew repair
+now reaches the nets that both modes hold constant, the scan enable tree is cut into clusters of at most 16 SE
+pins, and the global-route estimate uses a layer RC fitted to T10's extraction. Trial run T13 reaches +10.6 ps
+at SS after the tree, against -14.5 ps in T10. Its global route was still removing overflow when this was
+written (1,461 overflowing edges after five rip-up passes, T10 281), so no trial has been routed or signed off
+with these changes (run record *Top-level closure towards release 1.1*).
+
 ## Targets and results
 
 | target (statement of work) | limit | measured | run |
@@ -120,18 +132,21 @@ and the map proof redone with the data checked at each macro where it is written
 
 ## Open items
 
-- Top level setup: run T10 misses by 21.9 ps at SS after extraction (43 endpoints). All are SRAM write-data inputs
-  behind M1's in-flight compare. Detailed routing lost 48 ps against global routing on these paths, and the ECO
-  stage won 36 ps back by Vt swaps. What is left is two long repeater nets to the far SRAM column, which only new
-  repeaters can shorten (run record *Top-level closure*, run T10).
-- Top level shift: hold from `scan_in[23]` (-26.9 ps) and removal from `hresetn` (-5.4 ps) at SS. The shift stage met
-  both on its estimates, but sign-off refers the port budget to a register that sits 75 ps ahead of the capture flop
-  after extraction. These ports need more delay in the shift stage.
+- Top level setup: run T10 misses by 21.9 ps at SS after extraction (43 SRAM write-data endpoints behind M1's
+  in-flight compare). The write-data select from registered state removes that path (T13: +10.6 ps after the tree),
+  but no routed run has it yet.
+- Top level routing with the per-SRAM write data: global routing overflows on M6 over SRAMs 2 and 3, where every
+  wire to the east channel crosses (T12: 2,810 overflowing edges after five rip-up passes; T13 with the east
+  pending copy: 1,461; T10: 281). The east SRAMs' 1,024 read-data nets are the largest share of that crossing.
+- Top level shift: hold from `scan_in[23]` (-26.9 ps) and removal from `hresetn` (-5.4 ps) at SS in T10. The cause
+  was the order of SDC and parasitics in the stages; on a copy of T10 the new shift ECO stage saw -27.1 ps and
+  repaired it (E2), but sign-off has not been run on such a database.
 - Flat timing (run T10) misses shift hold by 20.9 ps at SS from `scan_in[23]`, as sign-off does, and by 15.1 ps at SS
   from the `scan_en` pin into the scan enables of six `cfg_threshold` registers of the top, which sign-off does not
-  report. Func setup misses on the same 43 endpoints as sign-off.
-- Top level slew: 17 pins over 0.32 ns at SS and 25 at FF, the worst on a map crossing repeater (0.432 ns) and on the
-  scan enables of lane 3's aligner registers, which the func repair holds constant.
+  report. The shift ECO stage now adds delay ahead of such SE pins; not yet measured on a routed run.
+- Top level slew: 17 pins over 0.32 ns at SS and 25 at FF in T10, on an ECO buffer (BUFx2) that drove 75 um and on
+  71 SE pins behind one BUFx24. Both causes are addressed in the flow (no smallest buffers in ECO slew repair, SE
+  clusters of 16); not yet measured on a routed run.
 - The ECO stage routes its new buffers' nets with the incremental router, whose layer assignment is not
   resistance-aware. Its first version routed every net on a changed cell again and made setup worse (T8 copy: -53.9
   to -106.7 ps; T10: -58.0 to -71.3 ps).
