@@ -141,7 +141,16 @@ $(TOP)/final.gds: $(TOP)/final.def $(CHAN)/final.gds $(CHAN)/views/hbe_chan.lef
 	    -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && \
 	  test -s $@)
 
-.PHONY: cts-top route-top final-top gds-top
+# Global route with five rip-up passes on the database ahead of global routing, which shows in
+# minutes how much overflows and where (T10: 281 edges, T13: 1,461)
+$(TOP)/congestion_probe.rpt: $(TOP)/scan_hold.odb scripts/congestion/probe.tcl scripts/congestion/bins.py $(TOP_TCL) \
+  $(call settings,$(TOP)/settings/probe,TOP_ROUTE_ADJUSTMENT TOP_ROUTE_ADJUSTMENT_UPPER)
+	$(call run_stage,HBE_PROBE_DB=$(TOP)/scan_hold.odb HBE_PROBE_PASSES=5 \
+	    $(TOP_OPENROAD) scripts/congestion/probe.tcl && \
+	  $(PYTHON_EXE) scripts/congestion/bins.py $@ > $(TOP)/reports/congestion_probe_bins.txt)
+
+.PHONY: cts-top route-top final-top gds-top congestion-probe
+congestion-probe: $(TOP)/congestion_probe.rpt
 cts-top: $(TOP)/scan_hold.odb
 route-top: $(TOP)/route.odb
 final-top: $(TOP)/final.odb $(TOP)/final.png
