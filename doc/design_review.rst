@@ -176,7 +176,8 @@ failing cases. It found none, and it noted that the top bench reached the one ca
 two cycles of all its runs. DR-23 records it. The first trial with that change overflowed in global routing on M6
 over SRAMs 2 and 3, where M4's and the pending data both crossed to the east channel with the east SRAMs' read
 data, so the east SRAMs now take the pending data from a copy of their own (DR-24, read by another reader with no
-part in it).
+part in it). The east SRAMs' read data crossed there as well, so M2's mux now sums their sources on their own
+(DR-25).
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +207,10 @@ part in it).
        synthesis would fold it back into the pending register, which undoes the routing gain without any test
        failing. The routed netlist is therefore checked for the copy's 256 registers.
      - map proof (tb/proofs, with the copy's invariant as a lemma), olearia_hbe_tb test=merge
+   * - DR-25
+     - M2's one-hot mux sums the east SRAMs' sources on their own before the other sources. A wrong bound of that
+       partial sum would drop one SRAM half or count it twice, and M2 would load a wrong cell.
+     - high
+     - No design fix needed. The partial sum covers sources 8 to 15 exactly once and the rest covers the others,
+       so the OR over all 26 sources is unchanged.
+     - map proof (tb/proofs), every top bench run

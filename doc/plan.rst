@@ -498,7 +498,9 @@ alone (a trace of the T4 netlist), so the mux cannot be held in the channels by 
 channel's read data then ran 80 to 120 um from the SRAM pins with no repeater (one ``rd_out`` pin drove 105 fF), and
 the select and write-data trees spanned both channels, which gave 935 ps of slew and a setup miss of 249 ps at SS.
 
-We keep the mux where the placer puts it and buffer the crossings instead:
+The east SRAMs' part of the mux (sources 8 to 15) is now a partial sum of its own, which synthesis keeps, so that
+256 wires cross the columns in place of 1,024 read-data nets; the rest of the mux stays where the placer puts it.
+We buffer the crossings as follows:
 
 * every SRAM output that reaches a gate outside its own channel gets a buffer beside its pin, so a cell and not the
   SRAM pin drives the crossing;

@@ -379,16 +379,34 @@ module hbe_map (
   assign other_source[SOURCE_CHAIN_RUN]    = run_cell;
   assign other_source[SOURCE_CHAIN_M3]     = m3_other;
 
+  // The sources of the east SRAMs 4 to 7 (8 to 15) are combined on their own, ahead of the
+  // rest, so that their sum and not their 1,024 read-data nets crosses the SRAM columns. The
+  // keep holds the boundary through synthesis.
+  localparam int SOURCE_EAST = SOURCE_RAM + 8;
+
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_m2_mux
     logic [SLICE-1:0] cell_part;
     logic [SLICE-1:0] other_part;
+    (* keep *) logic [SLICE-1:0] east_cell_part;
+    (* keep *) logic [SLICE-1:0] east_other_part;
 
     always_comb begin
-      cell_part  = '0;
-      other_part = '0;
+      east_cell_part  = '0;
+      east_other_part = '0;
+      for (int source = SOURCE_EAST; source < SOURCE_EAST + 8; source++) begin
+        east_cell_part  = east_cell_part | ({SLICE{m2_select[copy][source]}} & cell_source[source][SLICE*copy +: SLICE]);
+        east_other_part = east_other_part | ({SLICE{m2_select[copy][source]}} & other_source[source][SLICE*copy +: SLICE]);
+      end
+    end
+
+    always_comb begin
+      cell_part  = east_cell_part;
+      other_part = east_other_part;
       for (int source = 0; source < SOURCES; source++) begin
-        cell_part  = cell_part | ({SLICE{m2_select[copy][source]}} & cell_source[source][SLICE*copy +: SLICE]);
-        other_part = other_part | ({SLICE{m2_select[copy][source]}} & other_source[source][SLICE*copy +: SLICE]);
+        if (source < SOURCE_EAST || source >= SOURCE_EAST + 8) begin
+          cell_part  = cell_part | ({SLICE{m2_select[copy][source]}} & cell_source[source][SLICE*copy +: SLICE]);
+          other_part = other_part | ({SLICE{m2_select[copy][source]}} & other_source[source][SLICE*copy +: SLICE]);
+        end
       end
     end
 

@@ -52,7 +52,27 @@ the west channel over SRAMs 2 and 3 towards the east channel. Every crossing to 
 the SRAMs block M1 to M4: the east SRAMs' 1,024 read-data nets, their addresses and enables, and now two 256-bit
 write buses (M4's and the pending data) where T10 had one. The east SRAMs therefore take the pending data from a
 copy that loads only their words (DR-24), so that only M4's data crosses, as the one bus did before. Run T13
-starts from that change.
+starts from that change. It halved the overflow of the same five-pass route (``make congestion-probe``), still 5
+times T10's, and its full global route was still removing overflow after 29 extra passes when stopped.
+
+The largest share of that crossing was always the east SRAMs' read data, 1,024 nets into M2's mux in the west.
+In T14, M2's mux sums the sources of the east SRAMs on their own first, in a partial sum that synthesis keeps
+(``keep`` on the two wires, DR-25), so 256 wires and their selects cross in place of the 1,024 nets. The five-pass
+route then overflows on 9 edges:
+
+=======================================  ============  ============  ============  ============
+five-pass global route                   T10           T12           T13           T14
+=======================================  ============  ============  ============  ============
+overflowing edges, all layers            281           2,810         1,461         9
+of them on M6                            261           2,058         1,205         8
+M6 demand                                244,903       327,224       304,675       177,614
+total demand                             1,256,012     1,542,784     1,536,148     1,249,641
+cells after the tree                     54,376        58,165        59,409        56,363
+setup at SS after the tree               -14.5 ps      +12.8 ps      +10.6 ps      +9.5 ps
+=======================================  ============  ============  ============  ============
+
+The probe's M6 demand fell below T10's, and T14 has 3,000 fewer cells after the tree than T13, most of them
+crossing buffers that are no longer needed.
 
 Shift mode: the reference register
 ----------------------------------
@@ -106,6 +126,7 @@ setup in T8's ECO, so the spacing stays at placement and after the tree and was 
 Not run or not measured
 -----------------------
 
-No sign-off ran on T11 to T13 or on E1 and E2. The slew after E2's routes, the shift hold at SS after its SS pass
+T14 ran in a build folder of its own from the working tree that became commit 'Map: the east SRAMs' sources of
+M2's mux are summed on their own'. No sign-off ran on T11 to T14 or on E1 and E2. The slew after E2's routes, the shift hold at SS after its SS pass
 routed, and the clusters' effect on routed slew are not measured. The flat run, capture report and scan shift were
 not rerun.

@@ -41,7 +41,9 @@ E1     olearia_hbe  func ECO on a copy   +10.1 ps      -             +5.0 ps    
 E2     olearia_hbe  shift ECO on E1      -             -             shift -27.1  -         -        -
                     (c8b358e)                                        to +17.1
 T13    olearia_hbe  global route         +10.6 ps      0             +3.8 ps      1,461     -        8,270 um2
-                    (72d5680)            (after tree)                             after 5
+                    (stopped, 72d5680)   (after tree)                             after 5
+T14    olearia_hbe  global route         +9.5 ps       0             +9.5 ps      9         -        7,858 um2
+                    (see record)         (after tree)                             after 5
 =====  ===========  ===================  ============  ============  ===========  ========  =======  ==========
 
 Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rst`` (P2, P3),

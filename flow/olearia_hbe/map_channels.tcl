@@ -29,8 +29,8 @@ proc inside {box x y} {
 }
 
 # Channel buffers
-# Synthesis chains the eight SRAMs' read data through one AND-OR mux, so the mux gates cannot be
-# held in the channels and the placer puts most of them in the west one. Each SRAM output that
+# Synthesis chains the SRAMs' read data through AND-OR gates, the east SRAMs' part as a partial
+# sum of its own, and the placer decides where the gates go. Each SRAM output that
 # reaches a gate outside its own channel therefore gets a buffer beside its pin, and every other
 # net whose driver stands outside a channel and which has several loads in it gets one buffer
 # there for those loads. One wire then crosses the back-to-back columns per net, driven by a cell

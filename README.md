@@ -31,10 +31,10 @@ parasitics before the SDC, which picks the port budgets' reference registers whe
 shift stage met the `scan_in[23]` hold that sign-off missed. A shift ECO stage after the func ECO times each
 corner alone on the extraction, as sign-off does, and repairs shift hold, removal and the scan enables. Slew repair
 now reaches the nets that both modes hold constant, the scan enable tree is cut into clusters of at most 16 SE
-pins, and the global-route estimate uses a layer RC fitted to T10's extraction. Trial run T13 reaches +10.6 ps
-at SS after the tree, against -14.5 ps in T10. Its global route was still removing overflow when this was
-written (1,461 overflowing edges after five rip-up passes, T10 281), so no trial has been routed or signed off
-with these changes (run record *Top-level closure towards release 1.1*).
+pins, and the global-route estimate uses a layer RC fitted to T10's extraction. M2's mux sums the east SRAMs' read data on their
+own, so that 256 wires cross the SRAM columns in place of 1,024. Trial run T14 reaches +9.5 ps at SS after the
+tree, against -14.5 ps in T10, and a global route with five rip-up passes overflows on 9 edges (T10 281). No trial
+has been routed or signed off with these changes (run record *Top-level closure towards release 1.1*).
 
 ## Targets and results
 
@@ -123,11 +123,11 @@ needs a reason from a report, a review or a failing test, named in its commit. A
 253 of 253 lines and 75 of 75 branches of the partition, and 777 of 781 lines and 335 of 337 branches of the top
 (coverage check of the CI run). CI runs that check on every change from the freeze on.
 
-One change came after the freeze, in three commits: each map SRAM takes its write data from registered state, M4's
-data or the pending data, instead of one bus chosen by M1's in-flight compare, and the east pin channel's SRAMs take
-the pending data from a copy of their own. Its reasons are release 1.0's sign-off report (setup -21.9 ps at SS on
+One change came after the freeze, in four commits: each map SRAM takes its write data from registered state, M4's
+data or the pending data, instead of one bus chosen by M1's in-flight compare, the east pin channel's SRAMs take
+the pending data from a copy of their own, and M2's mux sums the east SRAMs' read data on their own. Its reasons are release 1.0's sign-off report (setup -21.9 ps at SS on
 43 SRAM write-data inputs) and the global-route overflow of the first trial (run T12). It has design reviews DR-23
-and DR-24, a new directed block in the top bench's `merge` case that a mutant dropping the macro compare fails,
+to DR-25, a new directed block in the top bench's `merge` case that a mutant dropping the macro compare fails,
 and the map proof redone with the data checked at each macro where it is written.
 
 ## Open items
@@ -135,9 +135,10 @@ and the map proof redone with the data checked at each macro where it is written
 - Top level setup: run T10 misses by 21.9 ps at SS after extraction (43 SRAM write-data endpoints behind M1's
   in-flight compare). The write-data select from registered state removes that path (T13: +10.6 ps after the tree),
   but no routed run has it yet.
-- Top level routing with the per-SRAM write data: global routing overflows on M6 over SRAMs 2 and 3, where every
-  wire to the east channel crosses (T12: 2,810 overflowing edges after five rip-up passes; T13 with the east
-  pending copy: 1,461; T10: 281). The east SRAMs' 1,024 read-data nets are the largest share of that crossing.
+- Top level routing with the per-SRAM write data: global routing overflowed on M6 over SRAMs 2 and 3, where every
+  wire to the east channel crosses (five rip-up passes: T12 2,810 edges, T13 with the east pending copy 1,461,
+  T10 281). With the east SRAMs' read data summed before it crosses (T14) the same route overflows on 9 edges; its
+  full global route and everything after it have not run.
 - Top level shift: hold from `scan_in[23]` (-26.9 ps) and removal from `hresetn` (-5.4 ps) at SS in T10. The cause
   was the order of SDC and parasitics in the stages; on a copy of T10 the new shift ECO stage saw -27.1 ps and
   repaired it (E2), but sign-off has not been run on such a database.
