@@ -126,7 +126,7 @@ setup in T8's ECO, so the spacing stays at placement and after the tree and was 
 Not run or not measured
 -----------------------
 
-T14 ran in a build folder of its own from the working tree that became commit 'Map: the east SRAMs' sources of
-M2's mux are summed on their own'. No sign-off ran on T11 to T14 or on E1 and E2. The slew after E2's routes, the shift hold at SS after its SS pass
+T14 ran in a build folder of its own from the working tree that became commit 97c82de (the RTL comment and a
+flow comment differ). No sign-off ran on T11 to T14 or on E1 and E2. The slew after E2's routes, the shift hold at SS after its SS pass
 routed, and the clusters' effect on routed slew are not measured. The flat run, capture report and scan shift were
 not rerun.
