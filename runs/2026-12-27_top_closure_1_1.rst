@@ -72,7 +72,20 @@ setup at SS after the tree               -14.5 ps      +12.8 ps      +10.6 ps   
 =======================================  ============  ============  ============  ============
 
 The probe's M6 demand fell below T10's, and T14 has 3,000 fewer cells after the tree than T13, most of them
-crossing buffers that are no longer needed.
+crossing buffers that are no longer needed. T14's full global route converged after 5 and 6 extra passes (T10:
+12 and 15) with 0 overflow, and its repair brought setup at SS to +1.3 ps on the fitted layer RC:
+
+.. code-block:: text
+
+   grt_before_repair SS setup WNS -32.4 ps TNS -1667.8 ps, hold WNS 0.6 ps TNS 0.0 ps
+   grt SS setup WNS 1.3 ps TNS 0.0 ps, hold WNS 30.9 ps TNS 0.0 ps
+   grt FF setup WNS 234.7 ps TNS 0.0 ps, hold WNS 6.0 ps TNS 0.0 ps
+   grt cells 58662, cell area 8031.3 um2
+
+No SRAM write-data path is among the worst any more. The worst paths are M3's one-cycle add loop
+(``u_map/m3_repeat[0]`` to ``u_map/run_cell[118]``, +1.3 ps) and the baseline output registers (+4.2 ps). The
+issue's bar for detailed routing is +15 ps at global route, and the fitted estimate still scatters by about 16 ps
+a path, so T14 was not routed. The next step is the add loop at global route (``runs/grt/T14_grt_summary.txt``).
 
 Shift mode: the reference register
 ----------------------------------

@@ -42,8 +42,8 @@ E2     olearia_hbe  shift ECO on E1      -             -             shift -27.1
                     (c8b358e)                                        to +17.1
 T13    olearia_hbe  global route         +10.6 ps      0             +3.8 ps      1,461     -        8,270 um2
                     (stopped, 72d5680)   (after tree)                             after 5
-T14    olearia_hbe  global route         +9.5 ps       0             +9.5 ps      9         -        7,858 um2
-                    (see record)         (after tree)                             after 5
+T14    olearia_hbe  global route         +1.3 ps       0             +6.0 ps      0         -        8,031 um2
+                    (97c82de)
 =====  ===========  ===================  ============  ============  ===========  ========  =======  ==========
 
 Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rst`` (P2, P3),
@@ -53,7 +53,8 @@ Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rs
 ``2026-12-26_mutant_proofs.rst`` (proofs of three surviving mutants and of the map pipeline change),
 ``2026-12-26_flat_timing.rst`` (flat timing with one clock per register and the per-lane capture report, on T4),
 ``2026-12-27_grt_correlation.rst`` (global-route estimate against extraction on T10),
-``2026-12-27_top_closure_1_1.rst`` (T11 to T13, E1 and E2).
+``2026-12-27_top_closure_1_1.rst`` (T11 to T14, E1 and E2; T14's global-route summary and binned congestion probe
+in ``grt/``).
 Pictures: ``img/hbe_chan_placed.png`` (P1), ``img/hbe_chan_final.png`` (P5), ``img/olearia_hbe_placed.png`` (T3),
 ``img/olearia_hbe_final.png`` (T4), ``img/olearia_hbe_final_T8.png`` (T8), ``img/olearia_hbe_final_T10.png`` (T10).
 

@@ -33,8 +33,9 @@ corner alone on the extraction, as sign-off does, and repairs shift hold, remova
 now reaches the nets that both modes hold constant, the scan enable tree is cut into clusters of at most 16 SE
 pins, and the global-route estimate uses a layer RC fitted to T10's extraction. M2's mux sums the east SRAMs' read data on their
 own, so that 256 wires cross the SRAM columns in place of 1,024. Trial run T14 reaches +9.5 ps at SS after the
-tree, against -14.5 ps in T10, and a global route with five rip-up passes overflows on 9 edges (T10 281). No trial
-has been routed or signed off with these changes (run record *Top-level closure towards release 1.1*).
+tree, against -14.5 ps in T10, and global routing converges with 0 overflow and +1.3 ps at SS on the fitted layer
+RC, limited by M3's one-cycle add loop, not the SRAM write data. That is short of the +15 ps at global route that
+detailed routing waits for, so no trial has been routed or signed off with these changes (run record *Top-level closure towards release 1.1*).
 
 ## Targets and results
 
@@ -75,7 +76,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the model tests, both testbenches with their coverage and mutants under `signoff`, the four-state reset
 simulation, the partition's flow through global placement with the floorplan check and an early sign-off, and the
 top's early sign-off on its synthesized netlist. It took 17 minutes (1,008 s) on this 15-core machine in a clean
-clone with an empty HOME, at commit 8dd274a, 951 s at commit c8998a6 and 1,039 s at commit 03f4df1.
+clone with an empty HOME, at commit 8dd274a, 951 s at commit c8998a6, 1,039 s at commit 03f4df1 and 1,130 s at
+commit 197443d (with other runs on the machine; later commits change only the README and run records).
 
 `make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run --record` on the
 partition and then on the top, and then the hand-off and the project's own checks (partition clock report, flat
@@ -137,8 +139,10 @@ and the map proof redone with the data checked at each macro where it is written
   but no routed run has it yet.
 - Top level routing with the per-SRAM write data: global routing overflowed on M6 over SRAMs 2 and 3, where every
   wire to the east channel crosses (five rip-up passes: T12 2,810 edges, T13 with the east pending copy 1,461,
-  T10 281). With the east SRAMs' read data summed before it crosses (T14) the same route overflows on 9 edges; its
-  full global route and everything after it have not run.
+  T10 281). With the east SRAMs' read data summed before it crosses (T14) the same route overflows on 9 edges, and
+  the full global route converges with 0 overflow; detailed routing and everything after it have not run.
+- Top level setup at global route: +1.3 ps at SS in T14 on M3's one-cycle add loop, short of the +15 ps margin
+  that detailed routing waits for (the fitted estimate scatters by about 16 ps a path).
 - Top level shift: hold from `scan_in[23]` (-26.9 ps) and removal from `hresetn` (-5.4 ps) at SS in T10. The cause
   was the order of SDC and parasitics in the stages; on a copy of T10 the new shift ECO stage saw -27.1 ps and
   repaired it (E2), but sign-off has not been run on such a database.
