@@ -237,38 +237,69 @@ ci-top-early: $(BUILD)/olearia_hbe/synth.v
 ci: ci-model ci-bench check-four-state ci-flow ci-top-early
 
 # Sign-off of both levels from a clean checkout
-# Both levels are built to GDS and views, then the signoff command runs on the partition (whose
-# report the top's levels check reads) and on the top, and after it the hand-off and the project's own
-# checks. Every step runs even when an earlier one fails, and the summary lists each step's status.
-# A signoff step is listed by the verdict line that the command printed, because SIGNOFF OPEN
-# exits 0 and would otherwise read as a pass. Only SIGNOFF PASS counts as one.
-SIGNOFF_STEPS := \
-  "signoff run $(CHAN_SIGNOFF) -j 8 --record" \
-  "signoff run $(TOP_SIGNOFF) -j 8 --record" \
-  "$(MAKE) --no-print-directory handoff" \
-  "$(MAKE) --no-print-directory chan-clocks" \
-  "$(MAKE) --no-print-directory flat-timing" \
-  "$(MAKE) --no-print-directory capture-report" \
-  "$(MAKE) --no-print-directory check-scan" \
-  "$(MAKE) --no-print-directory check-four-state" \
-  "$(MAKE) --no-print-directory check-vt-chan check-vt-top CHECK_DB_STAGE=final" \
-  "$(MAKE) --no-print-directory check-channels" \
-  "$(MAKE) --no-print-directory chan-check"
+# Both levels are built to GDS and views, the signoff command runs on the partition (whose report
+# the top's levels check reads) and on the top, and the hand-off and the project's own checks run
+# after the top is built. Independent steps run side by side, each on a fixed thread count, so
+# that at most about 14 of the machine's 15 cores are busy:
+#   lane 1: the partition to GDS and views (8), then its sign-off (6), clock report and floorplan check
+#   lane 2: the top's synthesis (4), then the top to GDS (8) once the partition's views exist
+#   lane 3: the four-state reset runs (1)
+#   then, once the top is built: the top's sign-off (8) beside the hand-off, flat timing, capture
+#   report, scan shift, VT share and channel checks (4 or fewer), one after another.
+# Every step runs even when an earlier one fails, and the summary lists each step in a fixed
+# order. A signoff step is listed by the verdict line that the command printed, because SIGNOFF
+# OPEN exits 0 and would otherwise read as a pass. Only SIGNOFF PASS counts as one.
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_STEP_DIR := $(SIGNOFF_DIR)/steps
+SUBMAKE := $(MAKE) -j 1 --no-print-directory
+SIGNOFF_CHAN_JOBS := 6
+SIGNOFF_COMMAND := signoff
+SIGNOFF_TOP_JOBS := 8
 
-.PHONY: signoff
-signoff: chan-gds chan-views gds-top
-	@mkdir -p $(BUILD)/signoff
-	@status=0; : > $(BUILD)/signoff/summary.txt; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  { sh -c "$$step"; echo $$? > $(BUILD)/signoff/step.rc; } 2>&1 | tee $(BUILD)/signoff/step.log; \
-	  if [ "$$(cat $(BUILD)/signoff/step.rc)" = 0 ]; then result=PASS; else result=FAIL; status=1; fi; \
-	  case "$$step" in "signoff run"*) \
-	    verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/step.log | tail -n 1); \
+# $(call signoff_step,NAME,COMMAND,PREREQUISITE STEPS): the step's log and exit status go to the
+# step folder, and the recipe itself always succeeds, so that later steps still run.
+define signoff_step
+$(SIGNOFF_STEP_DIR)/$(1).rc: $(foreach step,$(3),$(SIGNOFF_STEP_DIR)/$(step).rc)
+	@mkdir -p $$(@D)
+	@echo "== $(1) started $$$$(date -u +%H:%M:%S): $(2)"
+	@( $(2) ) > $$(@D)/$(1).log 2>&1; echo $$$$? > $$@.tmp; mv $$@.tmp $$@
+	@echo "== $(1) ended $$$$(date -u +%H:%M:%S), exit status $$$$(cat $$@)"
+SIGNOFF_STEP_NAMES += $(1)
+endef
+
+$(eval $(call signoff_step,chan-build,$(SUBMAKE) chan-gds chan-views,))
+$(eval $(call signoff_step,top-synth,$(SUBMAKE) synth-top,))
+$(eval $(call signoff_step,four-state,$(SUBMAKE) check-four-state,))
+$(eval $(call signoff_step,chan-signoff,$(SIGNOFF_COMMAND) run $(CHAN_SIGNOFF) -j $(SIGNOFF_CHAN_JOBS) --record,chan-build))
+$(eval $(call signoff_step,chan-clocks,$(SUBMAKE) chan-clocks,chan-signoff))
+$(eval $(call signoff_step,chan-check,$(SUBMAKE) chan-check,chan-clocks))
+$(eval $(call signoff_step,top-build,$(SUBMAKE) gds-top,chan-build top-synth))
+$(eval $(call signoff_step,top-signoff,$(SIGNOFF_COMMAND) run $(TOP_SIGNOFF) -j $(SIGNOFF_TOP_JOBS) --record,top-build chan-signoff))
+$(eval $(call signoff_step,handoff,$(SUBMAKE) handoff,top-build chan-check))
+$(eval $(call signoff_step,flat-timing,$(SUBMAKE) flat-timing,handoff))
+$(eval $(call signoff_step,capture-report,$(SUBMAKE) capture-report,flat-timing))
+$(eval $(call signoff_step,check-scan,$(SUBMAKE) check-scan,capture-report))
+$(eval $(call signoff_step,check-vt,$(SUBMAKE) check-vt-chan check-vt-top CHECK_DB_STAGE=final,check-scan))
+$(eval $(call signoff_step,check-channels,$(SUBMAKE) check-channels,check-vt))
+$(eval $(call signoff_step,top-picture,$(SUBMAKE) final-top,check-channels))
+
+.PHONY: signoff signoff-steps
+signoff-steps: $(foreach step,$(SIGNOFF_STEP_NAMES),$(SIGNOFF_STEP_DIR)/$(step).rc)
+
+signoff:
+	@rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j 4 signoff-steps; \
+	status=0; : > $(SIGNOFF_DIR)/summary.txt; \
+	for step in $(SIGNOFF_STEP_NAMES); do \
+	  rc=$$(cat $(SIGNOFF_STEP_DIR)/$$step.rc 2>/dev/null || echo missing); \
+	  if [ "$$rc" = 0 ]; then result=PASS; else result=FAIL; status=1; fi; \
+	  case "$$step" in *-signoff) \
+	    verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_STEP_DIR)/$$step.log 2>/dev/null | tail -n 1); \
 	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) result=FAIL; status=1 ;; esac; \
-	    echo "$$result  $$step" >> $(BUILD)/signoff/summary.txt; \
-	    echo "      $${verdict:-no verdict line}" >> $(BUILD)/signoff/summary.txt ;; \
-	  *) echo "$$result  $$step" >> $(BUILD)/signoff/summary.txt ;; \
+	    echo "$$result  $$step" >> $(SIGNOFF_DIR)/summary.txt; \
+	    echo "      $${verdict:-no verdict line}" >> $(SIGNOFF_DIR)/summary.txt ;; \
+	  *) echo "$$result  $$step (exit status $$rc)" >> $(SIGNOFF_DIR)/summary.txt ;; \
 	  esac; \
 	done; \
-	cat $(BUILD)/signoff/summary.txt; exit $$status
+	echo "wall time $$(( ($$(date +%s) - start) / 60 )) min" >> $(SIGNOFF_DIR)/summary.txt; \
+	cat $(SIGNOFF_DIR)/summary.txt; exit $$status

@@ -80,14 +80,26 @@ clone with an empty HOME, at commit 8dd274a, 951 s at commit c8998a6, 1,039 s at
 commit 197443d (with other runs on the machine; later commits change only the README and run records).
 
 `make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run --record` on the
-partition and then on the top, and then the hand-off and the project's own checks (partition clock report, flat
+partition and on the top, and runs the hand-off and the project's own checks (partition clock report, flat
 timing through the hierarchy, the per-lane capture report, scan shift through all 24 chains, four-state reset run,
-SLVT share, channel widths, floorplan check). Every step runs even when one fails, and `build/signoff/summary.txt`
-lists each result. In the release run T10, with the partition on 4 threads and the top's back end and sign-off on
-8, the partition took 33 minutes from synthesis to its views, the top 15 minutes from synthesis to placement and
-about 1 h 50 min from the tree stage to GDS (82 minutes to the end of detailed routing, about 30 for the last ECO, fill and GDS), the two
-sign-off runs 11 and 80 minutes, and the steps after them 61 minutes: about 5 h 10 min in all, not counting the ECO
-attempts that the run record lists. `make handoff` collects the hand-off views in
+SLVT share, channel widths, floorplan check). Since release 1.0 the independent steps run side by side, each on a
+fixed thread count, so that at most 14 of the 15 cores are busy: the partition's build (8 threads in its back end),
+the top's synthesis (4) and the four-state runs start together; the partition's sign-off (`-j 6`) runs beside the
+top's back end (8); the top's sign-off (`-j 8`) runs beside the hand-off and the other checks, which follow one
+another on 4 threads or fewer. Every step runs even when one fails, `build/signoff/steps/` keeps each step's log
+and exit status, and `build/signoff/summary.txt` lists each result in a fixed order with the wall time. A stand-in
+run (every command replaced by a short script, one of them failing and one printing SIGNOFF OPEN) listed both as
+FAIL and exited non-zero.
+
+In the release run T10, one step after another, with the partition on 4 threads and the top's back end and
+sign-off on 8, the partition took 33 minutes from synthesis to its views, the top 15 minutes from synthesis to
+placement and about 1 h 50 min from the tree stage to GDS (82 minutes to the end of detailed routing, about 30 for
+the last ECO, fill and GDS), the two sign-off runs 11 and 80 minutes, and the steps after them 61 minutes: about
+5 h 10 min in all, not counting the ECO attempts that the run record lists. With the steps side by side the same
+durations give about 4 h 20 min, plus the shift ECO stage added since; this is an estimate from T10's step times,
+not a measured run, until the next release run gives its wall time.
+
+`make handoff` collects the hand-off views in
 `build/handoff/` and reads each one back: GDS, LEF of the L, Liberty for SS, TT and FF, netlists, SPEF, a stand-alone
 SDC per mode and level, and the scan description. `make capture-report` writes the flat per-lane capture tables at
 SS and FF.
