@@ -22,9 +22,11 @@ python3 through_list.py "$CORR_OUT/routed_paths.rpt" "$CORR_OUT/throughs.txt" 20
 export CORR_THROUGHS="$CORR_OUT/throughs.txt"
 CORR_TAG=setrc $openroad estimate_paths.tcl > "$CORR_OUT/setrc.log" 2>&1 &
 CORR_TAG=proposed CORR_RC="$CORR_OUT/layer_rc.tcl" $openroad estimate_paths.tcl > "$CORR_OUT/proposed.log" 2>&1 &
+# The flow's own layer RC (fitted on run T10), on a build that it may not have been fitted on
+CORR_TAG=flow CORR_RC="$HBE_ROOT/flow/olearia_hbe/layer_rc.tcl" $openroad estimate_paths.tcl > "$CORR_OUT/flow.log" 2>&1 &
 wait
 
-for tag in setrc proposed; do
+for tag in setrc proposed flow; do
   python3 spef_nets.py "$CORR_OUT/${tag}_estimate.spef" "$CORR_OUT/${tag}_rc.tsv"
   python3 compare.py "$CORR_OUT/routed_paths.rpt" "$CORR_OUT/${tag}_paths.rpt" "$CORR_OUT/route_layers.tsv" \
     "$CORR_OUT/grt_layers.tsv" "$CORR_OUT/routed_rc.tsv" "$CORR_OUT/${tag}_rc.tsv" > "$CORR_OUT/compare_${tag}.txt"
