@@ -26,16 +26,20 @@ which stay open in `signoff/pending` (`runs/signoff/olearia_hbe_T10.txt`):
 
 **Since release 1.0** (not yet built by a release run). Each map SRAM takes its write data from registered state,
 so M1's in-flight compare no longer reaches the 2,048 SRAM data pins, and the east pin channel's SRAMs take the
-pending data from a copy of their own (change after the freeze, below). Every top stage after the tree reads its
-parasitics before the SDC, which picks the port budgets' reference registers when it is read; that was why the
-shift stage met the `scan_in[23]` hold that sign-off missed. A shift ECO stage after the func ECO times each
-corner alone on the extraction, as sign-off does, and repairs shift hold, removal and the scan enables. Slew repair
-now reaches the nets that both modes hold constant, the scan enable tree is cut into clusters of at most 16 SE
-pins, and the global-route estimate uses a layer RC fitted to T10's extraction. M2's mux sums the east SRAMs' read data on their
-own, so that 256 wires cross the SRAM columns in place of 1,024. Trial run T14 reaches +9.5 ps at SS after the
-tree, against -14.5 ps in T10, and global routing converges with 0 overflow and +1.3 ps at SS on the fitted layer
-RC, limited by M3's one-cycle add loop, not the SRAM write data. That is short of the +15 ps at global route that
-detailed routing waits for, so no trial has been routed or signed off with these changes (run record *Top-level closure towards release 1.1*).
+pending data from a copy of their own (change after the freeze, below). M2's mux sums the east SRAMs' read data on
+their own, so that 256 wires cross the SRAM columns in place of 1,024. Every top stage after the tree reads its
+parasitics before the SDC, which picks the port budgets' reference registers when it is read. A shift ECO stage
+after the func ECO times each corner alone on the extraction, as sign-off does, and repairs shift hold, removal and
+the scan enables. Slew repair reaches the nets that both modes hold constant, the scan enable tree is cut into
+clusters of at most 16 SE pins, and the global-route estimate uses a layer RC fitted to T10's extraction.
+
+Trial run T15 took this design (T14's global-route database, commit 58aa5ea) through detailed routing, both ECO
+stages, fill and GDS, and ran the top's sign-off on it (run record *Routed trial T15*). It passed 26 checks and
+failed three, none on a measured miss: slack (func setup +15.1 ps at SS, hold +5.6 ps at FF, shift hold +26.8 ps at
+SS) and electrical (worst slew 0.280 ns at SS, 0.292 ns at FF) failed only because their pending rows from T10 had
+nothing left under them, and record because the run was not recorded. Both rows are removed from
+`signoff/pending`. Three trials on M3's merge loop (T16a, T16c and T17, run record *M3's merge loop*) did not raise
+the design's global-route setup, so release 1.1 is to be T15's design, built again by one `make signoff`.
 
 ## Targets and results
 
@@ -95,9 +99,10 @@ In the release run T10, one step after another, with the partition on 4 threads 
 sign-off on 8, the partition took 33 minutes from synthesis to its views, the top 15 minutes from synthesis to
 placement and about 1 h 50 min from the tree stage to GDS (82 minutes to the end of detailed routing, about 30 for
 the last ECO, fill and GDS), the two sign-off runs 11 and 80 minutes, and the steps after them 61 minutes: about
-5 h 10 min in all, not counting the ECO attempts that the run record lists. With the steps side by side the same
-durations give about 4 h 20 min, plus the shift ECO stage added since; this is an estimate from T10's step times,
-not a measured run, until the next release run gives its wall time.
+5 h 10 min in all, not counting the ECO attempts that the run record lists. With the steps side by side, the step
+times of the latest runs (the partition's 44 minutes from T10, the top's 63 minutes from floorplan to global route
+from T14, 100 minutes from global route to GDS and about 100 minutes of top sign-off from T15) give about 5 h 10 min.
+This is an estimate, not a measured run, until the next release run gives its wall time.
 
 `make handoff` collects the hand-off views in
 `build/handoff/` and reads each one back: GDS, LEF of the L, Liberty for SS, TT and FF, netlists, SPEF, a stand-alone
@@ -146,24 +151,18 @@ and the map proof redone with the data checked at each macro where it is written
 
 ## Open items
 
-- Top level setup: run T10 misses by 21.9 ps at SS after extraction (43 SRAM write-data endpoints behind M1's
-  in-flight compare). The write-data select from registered state removes that path (T13: +10.6 ps after the tree),
-  but no routed run has it yet.
-- Top level routing with the per-SRAM write data: global routing overflowed on M6 over SRAMs 2 and 3, where every
-  wire to the east channel crosses (five rip-up passes: T12 2,810 edges, T13 with the east pending copy 1,461,
-  T10 281). With the east SRAMs' read data summed before it crosses (T14) the same route overflows on 9 edges, and
-  the full global route converges with 0 overflow; detailed routing and everything after it have not run.
-- Top level setup at global route: +1.3 ps at SS in T14 on M3's one-cycle add loop, short of the +15 ps margin
-  that detailed routing waits for (the fitted estimate scatters by about 16 ps a path).
-- Top level shift: hold from `scan_in[23]` (-26.9 ps) and removal from `hresetn` (-5.4 ps) at SS in T10. The cause
-  was the order of SDC and parasitics in the stages; on a copy of T10 the new shift ECO stage saw -27.1 ps and
-  repaired it (E2), but sign-off has not been run on such a database.
+- Top level timing and slew, measured on the routed trial T15 and not yet on a release run: func setup +15.1 ps at
+  SS, hold +5.6 ps at FF, shift hold +26.8 ps at SS, worst slew 0.280 ns at SS and 0.292 ns at FF. The detailed
+  router's result was -24.5 ps at SS on the pending data's load enable, which the func ECO repaired.
+- The global-route estimate is optimistic by 25.8 ps in WNS on T15 with the layer RC fitted to T10 (16.7 ps with
+  the kit's RC), and single paths scatter from -25 to +56 ps. The fit does not carry over from one design to
+  another, so global-route margins are judged with that error in mind.
+- M3's merge loop is short of margin at global route (+1.8 ps in T14's database, re-routed). An RTL change that
+  runs the cell adder on both sources brought it to +7.7 ps without raising the design's worst (T17), and was not
+  applied. What limits the loop now is clock skew within the datapath column.
 - Flat timing (run T10) misses shift hold by 20.9 ps at SS from `scan_in[23]`, as sign-off does, and by 15.1 ps at SS
   from the `scan_en` pin into the scan enables of six `cfg_threshold` registers of the top, which sign-off does not
   report. The shift ECO stage now adds delay ahead of such SE pins; not yet measured on a routed run.
-- Top level slew: 17 pins over 0.32 ns at SS and 25 at FF in T10, on an ECO buffer (BUFx2) that drove 75 um and on
-  71 SE pins behind one BUFx24. Both causes are addressed in the flow (no smallest buffers in ECO slew repair, SE
-  clusters of 16); not yet measured on a routed run.
 - The ECO stage routes its new buffers' nets with the incremental router, whose layer assignment is not
   resistance-aware. Its first version routed every net on a changed cell again and made setup worse (T8 copy: -53.9
   to -106.7 ps; T10: -58.0 to -71.3 ps).
