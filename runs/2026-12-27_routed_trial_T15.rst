@@ -92,8 +92,33 @@ the fit was driven by the coupled write-data bundles. Refitting to T15 matches T
 paths more, so a layer fit is not the remedy. The 25.8 ps is taken as T15's error in the routing bar for later
 trials (global-route setup plus 25.8 ps must leave 5 ps).
 
+The project's own checks
+------------------------
+
+The steps that ``make signoff`` runs after the top's sign-off ran on T15's databases, one after another:
+
+=====================================  ======  ===========================================================
+step                                   result  note
+=====================================  ======  ===========================================================
+``make handoff``                       pass    views, SDC, scan description and read-back (25 min)
+``make chan-clocks``                   pass    the partition's clock report
+``make flat-timing``                   FAIL    core_clk skew 127.7 ps at SS against 100 ps (77.8 ps at FF)
+``make capture-report``                pass    per-lane capture at SS and FF
+``make check-scan``                    pass    all 24 chains shifted, 0 mismatches
+``make check-four-state``              pass    no control output unknown after reset
+``make check-vt-chan check-vt-top``    pass    SLVT share
+``make check-channels``                pass    channel widths
+``make chan-check``                    pass    the partition's floorplan
+=====================================  ======  ===========================================================
+
+Flat timing (``runs/flat/T15_report.txt``) meets setup and hold in both modes at SS and FF (func setup +15.1 ps at
+SS, hold +5.6 ps at FF, the same as sign-off), the insertion limit and the lanes' capture limits, and misses only
+the skew. The partitions' registers arrive from 392.9 to 419 ps at SS, the top's from 412.1 ps, and the top's late
+tail is the map's channel registers, up to 520.6 ps on the east SRAMs' pending copy (its 256 registers average
+493.6 ps, the west pending data 459.8 ps). That copy did not exist in T10, whose skew was 82.7 ps. The late tail
+also carries useful skew: M1's select registers launch at about 422 ps into the pending enables.
+
 Not run in T15
 --------------
 
-The partition was not rerun and its sign-off was not repeated. The project's own checks ran afterwards on T15's
-databases, and their results are in the run table.
+The partition was not rerun and its sign-off was not repeated.

@@ -160,9 +160,11 @@ and the map proof redone with the data checked at each macro where it is written
 - M3's merge loop is short of margin at global route (+1.8 ps in T14's database, re-routed). An RTL change that
   runs the cell adder on both sources brought it to +7.7 ps without raising the design's worst (T17), and was not
   applied. What limits the loop now is clock skew within the datapath column.
-- Flat timing (run T10) misses shift hold by 20.9 ps at SS from `scan_in[23]`, as sign-off does, and by 15.1 ps at SS
-  from the `scan_en` pin into the scan enables of six `cfg_threshold` registers of the top, which sign-off does not
-  report. The shift ECO stage now adds delay ahead of such SE pins; not yet measured on a routed run.
+- Flat core_clk skew: 127.7 ps at SS in T15 against the 100 ps limit (77.8 ps at FF), from the partitions'
+  registers at 392.9 ps to the east pin channel's pending copy at 520.6 ps (T10: 82.7 ps). Everything else in the
+  flat run meets its limit. The tree stage has two settings for it (`TOP_TRUNK_LAG` moves the partitions later,
+  `TOP_LATE_CLOCK_LIMIT` moves the late leaves earlier), both off, because the late tail also carries useful skew
+  into the pending enables; trial T18 measures them.
 - The ECO stage routes its new buffers' nets with the incremental router, whose layer assignment is not
   resistance-aware. Its first version routed every net on a changed cell again and made setup worse (T8 copy: -53.9
   to -106.7 ps; T10: -58.0 to -71.3 ps).
