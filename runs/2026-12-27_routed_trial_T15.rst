@@ -118,6 +118,18 @@ tail is the map's channel registers, up to 520.6 ps on the east SRAMs' pending c
 493.6 ps, the west pending data 459.8 ps). That copy did not exist in T10, whose skew was 82.7 ps. The late tail
 also carries useful skew: M1's select registers launch at about 422 ps into the pending enables.
 
+Flat skew (trial T18)
+---------------------
+
+Trial T18 took T14's placement through the tree stage with two new settings (``runs/patches/T18_late_leaves.patch``,
+not applied): the partitions' trunk target 15 ps later (``TOP_TRUNK_LAG``), and every clock driver whose latest
+register came more than 45 ps after the register mean (estimated) hung on an earlier net of the level above the
+leaves (``TOP_LATE_CLOCK_LIMIT``). 19 drivers qualified, the east channel's leaves among them, with inputs at 471
+to 482 ps. The level above stands at 413 to 435 ps, far from their targets of about 440 to 450 ps, and its nets
+are long. With the moves the latest register came at 517.0 ps against 514.1 ps before, so the step undid its moves,
+and the trial was stopped after the tree stage. A fix needs the east channel's leaves on a branch of their own
+from an early level, and the ECO has to give back the useful skew that the pending enables lose with it.
+
 Not run in T15
 --------------
 

@@ -55,6 +55,9 @@ T16c   olearia_hbe  global route         -33.6 ps      -1,071 ps     -9.5 ps    
 T17    olearia_hbe  global route         +1.2 ps       0             +12.8 ps     0         -        8,129 um2
                     (58aa5ea with the
                     T17 patch)
+T18    olearia_hbe  clock trees          -             -             -            -         -        -
+                    (stopped, T18
+                    patch)
 =====  ===========  ===================  ============  ============  ===========  ========  =======  ==========
 
 Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rst`` (P2, P3),
@@ -65,7 +68,8 @@ Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rs
 ``2026-12-26_flat_timing.rst`` (flat timing with one clock per register and the per-lane capture report, on T4),
 ``2026-12-27_grt_correlation.rst`` (global-route estimate against extraction on T10),
 ``2026-12-27_top_closure_1_1.rst`` (T11 to T14, E1 and E2; T14's global-route summary and binned congestion probe
-in ``grt/``), ``2026-12-27_routed_trial_T15.rst`` (T15, its sign-off log in ``signoff/olearia_hbe_T15.txt``),
+in ``grt/``), ``2026-12-27_routed_trial_T15.rst`` (T15 and T18, T15's sign-off log in ``signoff/olearia_hbe_T15.txt`` and flat
+report in ``flat/T15_report.txt``),
 ``2026-12-27_m3_loop.rst`` (T16a, T16c and T17; T17's RTL in ``patches/T17_m3_loop.patch``, not applied).
 Pictures: ``img/hbe_chan_placed.png`` (P1), ``img/hbe_chan_final.png`` (P5), ``img/olearia_hbe_placed.png`` (T3),
 ``img/olearia_hbe_final.png`` (T4), ``img/olearia_hbe_final_T8.png`` (T8), ``img/olearia_hbe_final_T10.png`` (T10),

@@ -38,8 +38,10 @@ stages, fill and GDS, and ran the top's sign-off on it (run record *Routed trial
 failed three, none on a measured miss: slack (func setup +15.1 ps at SS, hold +5.6 ps at FF, shift hold +26.8 ps at
 SS) and electrical (worst slew 0.280 ns at SS, 0.292 ns at FF) failed only because their pending rows from T10 had
 nothing left under them, and record because the run was not recorded. Both rows are removed from
-`signoff/pending`. Three trials on M3's merge loop (T16a, T16c and T17, run record *M3's merge loop*) did not raise
-the design's global-route setup, so release 1.1 is to be T15's design, built again by one `make signoff`.
+`signoff/pending`. The project's own checks passed on T15's databases too, except flat timing, which misses only the
+core_clk skew (127.7 ps at SS against 100 ps); that class stays open. Three trials on M3's merge loop (T16a, T16c
+and T17, run record *M3's merge loop*) did not raise the design's global-route setup, so release 1.1 is to be T15's
+design, built again by one `make signoff`.
 
 ## Targets and results
 
@@ -161,10 +163,13 @@ and the map proof redone with the data checked at each macro where it is written
   runs the cell adder on both sources brought it to +7.7 ps without raising the design's worst (T17), and was not
   applied. What limits the loop now is clock skew within the datapath column.
 - Flat core_clk skew: 127.7 ps at SS in T15 against the 100 ps limit (77.8 ps at FF), from the partitions'
-  registers at 392.9 ps to the east pin channel's pending copy at 520.6 ps (T10: 82.7 ps). Everything else in the
-  flat run meets its limit. The tree stage has two settings for it (`TOP_TRUNK_LAG` moves the partitions later,
-  `TOP_LATE_CLOCK_LIMIT` moves the late leaves earlier), both off, because the late tail also carries useful skew
-  into the pending enables; trial T18 measures them.
+  registers at 392.9 ps to the east pin channel's pending copy at 520.6 ps (T10: 82.7 ps, before that copy
+  existed). The top's own registers span 412.1 to 520.6 ps, so moving the partitions later alone cannot meet the
+  limit. One trial on T14's placement hung the 19 latest leaf drivers (estimated more than 45 ps after the register
+  mean) on the tree level above; the long wires and the added loads made the latest register later (517.0 ps
+  against 514.1 ps estimated), so the step undid itself, and the trial was stopped after the tree stage. The late
+  tail also carries useful skew into the pending enables (M1's select registers launch at about 422 ps), which any
+  fix has to give back in the ECO. This class stays open in the flat-timing pending row.
 - The ECO stage routes its new buffers' nets with the incremental router, whose layer assignment is not
   resistance-aware. Its first version routed every net on a changed cell again and made setup worse (T8 copy: -53.9
   to -106.7 ps; T10: -58.0 to -71.3 ps).
