@@ -118,17 +118,25 @@ tail is the map's channel registers, up to 520.6 ps on the east SRAMs' pending c
 493.6 ps, the west pending data 459.8 ps). That copy did not exist in T10, whose skew was 82.7 ps. The late tail
 also carries useful skew: M1's select registers launch at about 422 ps into the pending enables.
 
-Flat skew (trial T18)
----------------------
+Flat skew (trials T18 and T19)
+------------------------------
 
-Trial T18 took T14's placement through the tree stage with two new settings (``runs/patches/T18_late_leaves.patch``,
-not applied): the partitions' trunk target 15 ps later (``TOP_TRUNK_LAG``), and every clock driver whose latest
-register came more than 45 ps after the register mean (estimated) hung on an earlier net of the level above the
-leaves (``TOP_LATE_CLOCK_LIMIT``). 19 drivers qualified, the east channel's leaves among them, with inputs at 471
-to 482 ps. The level above stands at 413 to 435 ps, far from their targets of about 440 to 450 ps, and its nets
-are long. With the moves the latest register came at 517.0 ps against 514.1 ps before, so the step undid its moves,
-and the trial was stopped after the tree stage. A fix needs the east channel's leaves on a branch of their own
-from an early level, and the ECO has to give back the useful skew that the pending enables lose with it.
+Two trials took T14's placement through the tree stage with the partitions' trunk target 15 ps later
+(``TOP_TRUNK_LAG``) and a step for the late leaves: every clock driver whose latest register came more than 45 ps
+after the register mean (estimated). 19 drivers qualified, the east channel's leaves among them, with inputs at 471
+to 482 ps and registers up to 514.1 ps. Each step checks the latest register afterwards and undoes itself if it
+did not come earlier. Both patches are kept and neither is applied.
+
+- T18 (``runs/patches/T18_late_leaves.patch``) hung each late driver on an earlier net of the level above the
+  leaves. That level stands at 413 to 435 ps, far from the targets of about 440 to 450 ps, and its nets are long.
+  The latest register came at 517.0 ps, and the step undid its moves.
+- T19 (``runs/patches/T19_late_clock_drivers.patch``) gave the late drivers drivers of their own, four each,
+  beside them in the channel and hung on the level above. The unbuffered wire from that level to the channel made
+  their inputs later (486 to 494 ps against targets of 459 to 463 ps), the latest register came at 557.0 ps, and
+  the step undid itself.
+
+Both trials were stopped after the tree stage. The channel's leaves need an early branch with repeaters along its
+run, as the partitions' trunk has, and the ECO then has to give back the useful skew that the pending enables lose.
 
 Not run in T15
 --------------

@@ -165,9 +165,9 @@ and the map proof redone with the data checked at each macro where it is written
 - Flat core_clk skew: 127.7 ps at SS in T15 against the 100 ps limit (77.8 ps at FF), from the partitions'
   registers at 392.9 ps to the east pin channel's pending copy at 520.6 ps (T10: 82.7 ps, before that copy
   existed). The top's own registers span 412.1 to 520.6 ps, so moving the partitions later alone cannot meet the
-  limit. One trial on T14's placement hung the 19 latest leaf drivers (estimated more than 45 ps after the register
-  mean) on the tree level above; the long wires and the added loads made the latest register later (517.0 ps
-  against 514.1 ps estimated), so the step undid itself, and the trial was stopped after the tree stage. The late
+  limit. Two trials on T14's placement moved the latest leaf drivers earlier at the tree stage, one onto the level
+  above (T18) and one onto drivers of their own in the channel (T19). Both made the latest register later, because
+  the early levels are far from the east channel over unbuffered wire, and both steps undid themselves. The late
   tail also carries useful skew into the pending enables (M1's select registers launch at about 422 ps), which any
   fix has to give back in the ECO. This class stays open in the flat-timing pending row.
 - The ECO stage routes its new buffers' nets with the incremental router, whose layer assignment is not
