@@ -133,10 +133,13 @@ did not come earlier. Both patches are kept and neither is applied.
 - T19 (``runs/patches/T19_late_clock_drivers.patch``) gave the late drivers drivers of their own, four each,
   beside them in the channel and hung on the level above. The unbuffered wire from that level to the channel made
   their inputs later (486 to 494 ps against targets of 459 to 463 ps), the latest register came at 557.0 ps, and
-  the step undid itself.
+  the step undid itself. Run again with the partitions' trunk repeaters along each run, it gave the same figures,
+  because every run was shorter than the 130 um repeater step and took none.
 
-Both trials were stopped after the tree stage. The channel's leaves need an early branch with repeaters along its
-run, as the partitions' trunk has, and the ECO then has to give back the useful skew that the pending enables lose.
+Both trials were stopped after the tree stage. These judgements rest on the tree stage's estimate, which puts
+long clock wires far later than extraction does (T14 after the tree: the top's registers at 542 ps median
+estimated, T15 extracted: 427 ps), so a routed trial of either step is still the test. The ECO would then have to
+give back the useful skew that the pending enables lose.
 
 Not run in T15
 --------------
