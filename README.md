@@ -18,7 +18,7 @@ commit). The partition `hbe_chan` signs off (`SIGNOFF PASS`, again in T10). The 
 overflow and 0 routing violations. Its sign-off passes 22 checks, among them DRC, clocks, sdc, crossings,
 equivalence, gate simulation, coverage and mutants. LVS, the grid, IR drop and routing found nothing wrong and ended
 FAIL only because the pending list still held their rows from T8, which are removed since. It fails on two classes,
-which stay open in `signoff/pending` (`runs/signoff/olearia_hbe_T10.txt`):
+which were open in `signoff/pending` until trial T15 met them (below; `runs/signoff/olearia_hbe_T10.txt`):
 
 - slack: setup -21.9 ps at SS on 43 SRAM write-data endpoints behind M1's in-flight compare; shift hold -26.9 ps from
   `scan_in[23]` and shift removal -5.4 ps from `hresetn`;
