@@ -118,8 +118,8 @@ tail is the map's channel registers, up to 520.6 ps on the east SRAMs' pending c
 493.6 ps, the west pending data 459.8 ps). That copy did not exist in T10, whose skew was 82.7 ps. The late tail
 also carries useful skew: M1's select registers launch at about 422 ps into the pending enables.
 
-Flat skew (trials T18 and T19)
-------------------------------
+Flat skew (trials T18, T19 and T21)
+-----------------------------------
 
 Two trials took T14's placement through the tree stage with the partitions' trunk target 15 ps later
 (``TOP_TRUNK_LAG``) and a step for the late leaves: every clock driver whose latest register came more than 45 ps
@@ -136,10 +136,14 @@ did not come earlier. Both patches are kept and neither is applied.
   the step undid itself. Run again with the partitions' trunk repeaters along each run, it gave the same figures,
   because every run was shorter than the 130 um repeater step and took none.
 
-Both trials were stopped after the tree stage. These judgements rest on the tree stage's estimate, which puts
-long clock wires far later than extraction does (T14 after the tree: the top's registers at 542 ps median
-estimated, T15 extracted: 427 ps), so a routed trial of either step is still the test. The ECO would then have to
-give back the useful skew that the pending enables lose.
+Both trials were stopped after the tree stage, because the tree stage's estimate said the step made things worse.
+That estimate puts long clock wires far later than extraction does (T14 after the tree: the top's registers at 542
+ps median estimated, T15 extracted: 427 ps), so trial T21 kept T19's step with repeaters (its undo switched off)
+and took it through detailed routing. On the routed database, extracted and before the ECO, the top's registers
+arrive from 413.2 to 535.4 ps at SS (T15: 412.1 to 520.6 ps), the latest now on ``m2_forward_data[22]``, so the
+extraction agrees with the estimate and the step is rejected. T21 was stopped in its ECO. The trunk lag had no
+effect in any of the three: the branch drivers' sizes come in steps, and the same size (BUFx12f) was nearest the
+target with and without the lag, leaving the partitions' pins at 143 to 145 ps as in T15.
 
 Not run in T15
 --------------

@@ -61,6 +61,10 @@ T18    olearia_hbe  clock trees          -             -             -          
 T19    olearia_hbe  clock trees          -             -             -            -         -        -
                     (stopped, T19
                     patch)
+T21    olearia_hbe  routed (stopped in   -10.1 ps      -134 ps       -4.7 ps      0         0        8,034 um2
+                    the ECO; T19 patch   (routed)                     (routed)
+                    with repeaters, no
+                    undo)
 =====  ===========  ===================  ============  ============  ===========  ========  =======  ==========
 
 Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rst`` (P2, P3),
@@ -71,7 +75,7 @@ Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rs
 ``2026-12-26_flat_timing.rst`` (flat timing with one clock per register and the per-lane capture report, on T4),
 ``2026-12-27_grt_correlation.rst`` (global-route estimate against extraction on T10),
 ``2026-12-27_top_closure_1_1.rst`` (T11 to T14, E1 and E2; T14's global-route summary and binned congestion probe
-in ``grt/``), ``2026-12-27_routed_trial_T15.rst`` (T15, T18 and T19, T15's sign-off log in ``signoff/olearia_hbe_T15.txt`` and flat
+in ``grt/``), ``2026-12-27_routed_trial_T15.rst`` (T15, T18, T19 and T21, T15's sign-off log in ``signoff/olearia_hbe_T15.txt`` and flat
 report in ``flat/T15_report.txt``),
 ``2026-12-27_m3_loop.rst`` (T16a, T16c and T17; T17's RTL in ``patches/T17_m3_loop.patch``, not applied).
 Pictures: ``img/hbe_chan_placed.png`` (P1), ``img/hbe_chan_final.png`` (P5), ``img/olearia_hbe_placed.png`` (T3),

@@ -168,7 +168,9 @@ and the map proof redone with the data checked at each macro where it is written
   existed). The top's own registers span 412.1 to 520.6 ps, so moving the partitions later alone cannot meet the
   limit. Two trials on T14's placement moved the latest leaf drivers earlier at the tree stage, one onto the level
   above (T18) and one onto drivers of their own in the channel (T19). Both made the latest register later, because
-  the early levels are far from the east channel over unbuffered wire, and both steps undid themselves. The late
+  the early levels are far from the east channel over unbuffered wire, and both steps undid themselves. Routed
+  with the second step kept (T21), the extracted latest register came at 535.4 ps against 520.6 ps, which confirms
+  it. The late
   tail also carries useful skew into the pending enables (M1's select registers launch at about 422 ps), which any
   fix has to give back in the ECO. This class stays open in the flat-timing pending row.
 - The ECO stage routes its new buffers' nets with the incremental router, whose layer assignment is not
