@@ -65,6 +65,10 @@ T21    olearia_hbe  routed (stopped in   -10.1 ps      -134 ps       -4.7 ps    
                     the ECO; T19 patch   (routed)                     (routed)
                     with repeaters, no
                     undo)
+R11    both levels  release 1.1: signed  +15.1 ps      0             +5.6 ps      0         0        8,044 um2
+                    off, both levels     (sign-off)                   (sign-off)
+                    (78dfbac, make
+                    signoff, 234 min)
 =====  ===========  ===================  ============  ============  ===========  ========  =======  ==========
 
 Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rst`` (P2, P3),
@@ -77,7 +81,9 @@ Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rs
 ``2026-12-27_top_closure_1_1.rst`` (T11 to T14, E1 and E2; T14's global-route summary and binned congestion probe
 in ``grt/``), ``2026-12-27_routed_trial_T15.rst`` (T15, T18, T19 and T21, T15's sign-off log in ``signoff/olearia_hbe_T15.txt`` and flat
 report in ``flat/T15_report.txt``),
-``2026-12-27_m3_loop.rst`` (T16a, T16c and T17; T17's RTL in ``patches/T17_m3_loop.patch``, not applied).
+``2026-12-27_m3_loop.rst`` (T16a, T16c and T17; T17's RTL in ``patches/T17_m3_loop.patch``, not applied),
+``2026-12-27_release_1_1.rst`` (R11, release 1.1: summary, worst paths and sign-off logs in ``release_1_1/`` and
+``signoff/``, flat report in ``flat/R11_report.txt``, capture report in ``capture/R11_capture_report.txt``).
 Pictures: ``img/hbe_chan_placed.png`` (P1), ``img/hbe_chan_final.png`` (P5), ``img/olearia_hbe_placed.png`` (T3),
 ``img/olearia_hbe_final.png`` (T4), ``img/olearia_hbe_final_T8.png`` (T8), ``img/olearia_hbe_final_T10.png`` (T10),
 ``img/olearia_hbe_final_T15.png`` (T15).

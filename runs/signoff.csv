@@ -13,3 +13,20 @@ hbe_chan,setup_slack_ns,0.034755
 hbe_chan,synth_cells,24617
 hbe_chan,timed_endpoints,13228
 hbe_chan,wire_length_um,129876
+olearia_hbe,bench_lane_words_per_rx_cycle,1
+olearia_hbe,bench_set_latency_ns,13.87
+olearia_hbe,bench_workload_end_ns,4759.1
+olearia_hbe,bench_workload_start_ns,632.5
+olearia_hbe,cell_area_um2,8044.06
+olearia_hbe,core_area_um2,124721
+olearia_hbe,die_area_um2,126251
+olearia_hbe,excepted_endpoints,2804
+olearia_hbe,exceptions,14
+olearia_hbe,hold_slack_ns,0.005559
+olearia_hbe,max_delays_ns,16.5434
+olearia_hbe,period_ns,0.9434
+olearia_hbe,power_mw,157.596
+olearia_hbe,setup_slack_ns,0.015086
+olearia_hbe,synth_cells,46338
+olearia_hbe,timed_endpoints,36844
+olearia_hbe,wire_length_um,717456

@@ -7,69 +7,69 @@ samples and run every pixel through a 20-entry sliding rank filter. The top leve
 channels by sample tag, drives the 4x56-bit baseline stream to the defect classifier and accumulates a polar haze map
 of 4,096 cells in eight 256x256 SRAMs, read over AHB-Lite.
 
-![Top level routed](runs/img/olearia_hbe_final_T10.png)
+![Top level routed](runs/img/olearia_hbe_final_R11.png)
 
-*Top level routed (run T10, the release run): the four partitions on the west edge, the SRAM array under the notch
-with the map logic in its pin channels, and the M5 to M7 wiring over the SRAMs.*
+*Top level routed (run R11, the release 1.1 run): the four partitions on the west edge, the SRAM array under the
+notch with the map logic in its pin channels, and the M5 to M7 wiring over the SRAMs.*
 
-**Release 1.0, not signed off.** Release 1.0 is run T10, one `make signoff` from a clean checkout with an empty build
-folder (flow at commit 6474646, 8 threads for the back end; see the run record for how the run moved from commit to
-commit). The partition `hbe_chan` signs off (`SIGNOFF PASS`, again in T10). The top level is routed to GDS with 0
-overflow and 0 routing violations. Its sign-off passes 22 checks, among them DRC, clocks, sdc, crossings,
-equivalence, gate simulation, coverage and mutants. LVS, the grid, IR drop and routing found nothing wrong and ended
-FAIL only because the pending list still held their rows from T8, which are removed since. It fails on two classes,
-which were open in `signoff/pending` until trial T15 met them (below; `runs/signoff/olearia_hbe_T10.txt`):
+**Release 1.1: both levels signed off; one project check misses.** Release 1.1 is run R11, one `make signoff` in a
+fresh clone at commit 78dfbac with an empty build folder and no step run by hand, 234 minutes in all (record
+*Release 1.1*, `runs/release_1_1/`). Both levels end `SIGNOFF PASS`: the partition `hbe_chan` with 28 checks passed,
+the top `olearia_hbe` with 29 (setup +15.1 ps at SS, hold +5.6 ps at FF, shift hold +26.8 ps at SS, worst slew
+0.280 ns at SS and 0.292 ns at FF, 0 routing violations, IR drop 0.91% on VDD and 1.56% on VSS). Both levels'
+figures are recorded in `runs/signoff.csv` by that run. Of the project's own checks, the hand-off, the partition's
+clock report and floorplan check, the per-lane capture report, scan shift through all 24 chains, the four-state
+reset runs, SLVT share and channel widths pass, and flat timing fails on one limit: core_clk skew through the
+hierarchy is 127.7 ps at SS against 100 ps (77.8 ps at FF), from the partitions' registers at 392.9 ps to the east
+pin channel's pending copy at 520.6 ps. Setup, hold, insertion and the rx_clk limits pass in flat timing too. The
+work is therefore not accepted yet: the statement asks for the skew limit through the hierarchy, and the item
+stays open in `signoff/pending` and under *Open items*.
 
-- slack: setup -21.9 ps at SS on 43 SRAM write-data endpoints behind M1's in-flight compare; shift hold -26.9 ps from
-  `scan_in[23]` and shift removal -5.4 ps from `hresetn`;
-- electrical: 17 pins over the 0.32 ns slew limit at SS (25 at FF), worst 0.432 ns.
+The run reproduced trial T15: the top's synthesized and routed netlists are byte for byte those of T15, and the
+stage summaries after global route, detailed route and the end of the flow read the same figures.
 
-**Since release 1.0** (not yet built by a release run). Each map SRAM takes its write data from registered state,
-so M1's in-flight compare no longer reaches the 2,048 SRAM data pins, and the east pin channel's SRAMs take the
-pending data from a copy of their own (change after the freeze, below). M2's mux sums the east SRAMs' read data on
-their own, so that 256 wires cross the SRAM columns in place of 1,024. Every top stage after the tree reads its
-parasitics before the SDC, which picks the port budgets' reference registers when it is read. A shift ECO stage
-after the func ECO times each corner alone on the extraction, as sign-off does, and repairs shift hold, removal and
-the scan enables. Slew repair reaches the nets that both modes hold constant, the scan enable tree is cut into
-clusters of at most 16 SE pins, and the global-route estimate uses a layer RC fitted to T10's extraction.
-
-Trial run T15 took this design (T14's global-route database, commit 58aa5ea) through detailed routing, both ECO
-stages, fill and GDS, and ran the top's sign-off on it (run record *Routed trial T15*). It passed 26 checks and
-failed three, none on a measured miss: slack (func setup +15.1 ps at SS, hold +5.6 ps at FF, shift hold +26.8 ps at
-SS) and electrical (worst slew 0.280 ns at SS, 0.292 ns at FF) failed only because their pending rows from T10 had
-nothing left under them, and record because the run was not recorded. Both rows are removed from
-`signoff/pending`. The project's own checks passed on T15's databases too, except flat timing, which misses only the
-core_clk skew (127.7 ps at SS against 100 ps); that class stays open. Three trials on M3's merge loop (T16a, T16c
-and T17, run record *M3's merge loop*) did not raise the design's global-route setup, so release 1.1 is to be T15's
-design, built again by one `make signoff`.
+Release 1.0 (run T10) signed off the partition only; the top failed slack (setup -21.9 ps at SS on 43 SRAM
+write-data inputs, shift hold -26.9 ps, shift removal -5.4 ps) and electrical (17 pins over the 0.32 ns slew limit).
+Since then each map SRAM takes its write data from registered state, and the east pin channel's SRAMs take the
+pending data from a copy of their own (change after the freeze, below); M2's mux sums the east SRAMs' read data
+on their own, so that 256 wires cross the SRAM columns in place of 1,024; every top stage after the tree reads its
+parasitics before the SDC; a shift ECO stage times each corner alone on the extraction, as sign-off does, and
+repairs shift hold, removal and the scan enables; slew repair reaches the nets that both modes hold constant, the
+scan enable tree is cut into clusters of at most 16 SE pins, and the global-route estimate uses a layer RC fitted
+to T10's extraction. The pending copy is what made the skew miss: T10, before it, had 82.7 ps.
 
 ## Targets and results
 
-| target (statement of work) | limit | measured | run |
-|---|---|---|---|
-| throughput per lane | 1 word per rx_clk cycle | 1.0 (both benches, workload run) | CI bench |
-| outline | 6,474 um2 partition, 126,252 um2 top (fixed at the RTL freeze) | 80.46 by 80.46 um, 354.24 by 356.40 um box of the L | P5, T10 |
-| partition cells | about 24,000 | 24,617 synthesized, 27,315 routed with clock tree, hold and port buffers | P5 |
-| top-level cells | about 16,000 planned | 43,078 synthesized, 56,123 routed | T10 |
-| partition sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS: setup +34.8 ps, hold +6.4 ps, DRC, LVS, IR drop, power 15.3 mW | P5, T10 |
-| top setup and hold, func, routed and extracted | met | setup -21.9 ps SS (TNS -534 ps, 43 endpoints, missed), +248.5 ps FF; hold +24.1 ps SS, +5.5 ps FF | T10 |
-| top routing | no overflow, no violation | 0 overflow, 0 detailed-routing violations (after the ECO as well) | T10 |
-| top hold and removal, shift, sign-off | met | hold -26.9 ps SS on 3 endpoints from `scan_in[23]`, removal -5.4 ps SS from `hresetn` (missed) | T10 |
-| starting utilization | 54% partition, 52% top | 53.9%, 51.9% of the L | P1, T3 |
-| channels between partitions | at most 12 um | 8.10 um | T3 |
-| SLVT share | at most 35% | 15.5% partition, 5.6% top (routed) | T10 |
-| latency, FIFO read to pins | 14 cycles beyond guard and slowest lane | 10 cycles by construction; 13.87 ns from the rx pins to `bl_valid` in the top bench | CI bench |
-| core_clk insertion, skew (flat) | 600 ps, 100 ps | registers from 389.5 to 472.2 ps at SS, skew 82.7 ps at SS and 62.2 ps at FF (T4: 192.6 ps) | T10 |
-| rx_clk insertion from the block pin (flat) | 120 to 220 ps | every rx_clk register of every lane: 168.4 to 208.4 ps at SS, 122.6 to 156.3 ps at FF | T10 |
-| capture spread per lane (flat, `make capture-report`) | at most 50 ps | PASS: 29.3 to 29.6 ps at SS, 12.5 to 12.6 ps at FF in every lane; capture slack at least 690 ps setup and 433 ps hold (both at SS); tables in `runs/capture/` | T10 |
-| flat timing, func and shift | met | func setup -21.9 ps SS (missed, the 43 endpoints of sign-off), hold +6.2 ps FF; shift hold -20.9 ps SS, -5.7 ps FF (missed, from `scan_in[23]`, and from the `scan_en` pin into six scan enables of the top) | T10 |
-| scan shift, all 24 chains, routed netlists | every chain shifts | PASS (20,424 scan flops, 1,187 cycles) | T10 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | top: VDD 0.91% (6.4 mV), VSS 1.56% (10.9 mV), fed at its bump sites on M9; both levels pass signoff's ir check | T10, P5 |
-| hand-off views, read back (`make handoff`) | every view reads back | PASS: LEF of the L, Liberty SS/TT/FF, stand-alone SDC per mode and level with a clean check_setup, GDS against the outline, scan description; `runs/handoff/` | T10 |
-| top sign-off (full run, `make signoff` from a clean checkout) | SIGNOFF PASS | FAIL: slack (setup -21.9 ps SS, shift hold -26.9 ps, shift removal -5.4 ps) and electrical (17 pins over 0.32 ns slew at SS, 25 at FF) open; 22 checks pass, among them DRC, clocks, sdc, crossings, equivalence, gate simulation, coverage, mutants, goals; LVS, grid, IR drop and routing failed only on their stale pending rows from T8 (removed since); 157.9 mW (estimate) | T10 |
+Every figure in this table comes from run R11 (release 1.1), except the starting utilization of the top and the
+latency by construction, which that run does not measure.
+
+| target (statement of work) | limit | measured in R11 |
+|---|---|---|
+| throughput per lane | 1 word per rx_clk cycle | 1.0 in both benches' workload runs (sign-off bench check, both levels) |
+| outline | 6,474 um2 partition, 126,252 um2 top (fixed at the RTL freeze) | 6,473.8 um2 (80.46 by 80.46 um) and 126,251 um2 (354.24 by 356.40 um box of the L), from sign-off and the hand-off's outline |
+| partition cells | about 24,000 | 24,617 synthesized, 27,315 routed with clock tree, hold and port buffers |
+| top-level cells | about 16,000 planned | 46,338 synthesized, 58,786 routed (8,044 um2 of cells) |
+| partition sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks: setup +34.8 ps, hold +6.4 ps, DRC, LVS, IR drop 0.79% VDD and 0.81% VSS, power 15.3 mW |
+| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks, among them slack, electrical, DRC, LVS, clocks, sdc, crossings, equivalence, gate simulation, coverage, mutants, grid, IR drop, routing; power 157.6 mW (estimate) |
+| top setup and hold, func, routed and extracted | met | setup +15.1 ps SS, +276.3 ps FF; hold +20.3 ps SS, +5.6 ps FF (`runs/release_1_1/olearia_hbe_worst_paths.txt`) |
+| top hold, shift, sign-off | met | +26.8 ps SS, +5.6 ps FF |
+| slew, capacitance, fanout | kit and SDC limits | worst slew 0.280 ns at SS and 0.292 ns at FF against 0.32 ns; electrical check PASS |
+| top routing | no overflow, no violation | 0 overflow; 0 detailed-routing violations after routing, the func ECO and the shift ECO |
+| starting utilization | 54% partition, 52% top | 53.9% partition (floorplan); top 51.9% of the L at the freeze (run T3), not measured again |
+| channels between partitions | at most 12 um | 8.10 um (PASS) |
+| SLVT share | at most 35% | 15.54% partition, 4.66% top (routed; PASS) |
+| latency, FIFO read to pins | 14 cycles beyond guard and slowest lane | 10 cycles by construction; 13.87 ns from the rx pins to `bl_valid` in the top bench |
+| core_clk insertion, skew (flat) | 600 ps, 100 ps | registers from 392.9 to 520.6 ps at SS: insertion met, **skew 127.7 ps at SS missed** (77.8 ps at FF, registers from 248.6 to 326.4 ps) |
+| rx_clk insertion from the block pin (flat) | 120 to 220 ps | every rx_clk register of every lane: 168.4 to 208.4 ps at SS, 122.6 to 156.3 ps at FF |
+| capture spread per lane (flat, `make capture-report`) | at most 50 ps | PASS: 30.2 to 30.4 ps at SS, 10.0 to 10.4 ps at FF in every lane; capture slack at least 662.2 ps setup and 454.7 ps hold; `runs/capture/R11_capture_report.txt` |
+| flat timing, func and shift | met | func setup +15.1 ps SS, hold +5.6 ps FF; shift hold +26.8 ps SS, +5.6 ps FF; FAIL only on the skew above (`runs/flat/R11_report.txt`) |
+| scan shift, all 24 chains, routed netlists | every chain shifts | PASS (1,187 cycles, 0 mismatches) |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | top: VDD 0.91% (6.4 mV), VSS 1.56% (11.0 mV), fed at its bump sites on M9 |
+| hand-off views, read back (`make handoff`) | every view reads back | PASS: LEF of the L, Liberty SS/TT/FF, stand-alone SDC per mode and level, GDS against the outline, scan description |
+| four-state reset run | no control output unknown after reset | PASS at both levels |
 
 The runs are described in [runs/](runs/runs.rst). Flat figures come from `scripts/flat_timing.tcl` (both netlists, the
-partition's extracted parasitics on each copy and the top's, in sta), on run T10 (`runs/flat/T10_report.txt`). Timing
+partition's extracted parasitics on each copy and the top's, in sta), on run R11 (`runs/flat/R11_report.txt`). Timing
 and power figures that involve the map SRAMs or the FIFO register file rest on the kit's typical-only abstract models,
 and are estimates.
 
@@ -98,14 +98,12 @@ and exit status, and `build/signoff/summary.txt` lists each result in a fixed or
 run (every command replaced by a short script, one of them failing and one printing SIGNOFF OPEN) listed both as
 FAIL and exited non-zero.
 
-In the release run T10, one step after another, with the partition on 4 threads and the top's back end and
-sign-off on 8, the partition took 33 minutes from synthesis to its views, the top 15 minutes from synthesis to
-placement and about 1 h 50 min from the tree stage to GDS (82 minutes to the end of detailed routing, about 30 for
-the last ECO, fill and GDS), the two sign-off runs 11 and 80 minutes, and the steps after them 61 minutes: about
-5 h 10 min in all, not counting the ECO attempts that the run record lists. With the steps side by side, the step
-times of the latest runs (the partition's 44 minutes from T10, the top's 63 minutes from floorplan to global route
-from T14, 100 minutes from global route to GDS and about 100 minutes of top sign-off from T15) give about 5 h 10 min.
-This is an estimate, not a measured run, until the next release run gives its wall time.
+The release 1.1 run (R11) took 234 minutes with the steps side by side, against about 5 h 10 min for T10 one step
+after another. Its step times: the partition 39 minutes from synthesis to its views and its sign-off 9 minutes
+(beside the top's back end); the top's synthesis 1.4 minutes (beside the partition), its back end 137 minutes from
+floorplan to GDS (16 to placement, 40 from the tree stage to global route, 30 in detailed routing, 46 in the two ECO
+stages, 4 for fill and GDS), its sign-off 59 minutes, and the hand-off and the checks after it 48 minutes, beside
+that sign-off.
 
 `make handoff` collects the hand-off views in
 `build/handoff/` and reads each one back: GDS, LEF of the L, Liberty for SS, TT and FF, netlists, SPEF, a stand-alone
@@ -154,9 +152,9 @@ and the map proof redone with the data checked at each macro where it is written
 
 ## Open items
 
-- Top level timing and slew, measured on the routed trial T15 and not yet on a release run: func setup +15.1 ps at
-  SS, hold +5.6 ps at FF, shift hold +26.8 ps at SS, worst slew 0.280 ns at SS and 0.292 ns at FF. The detailed
-  router's result was -24.5 ps at SS on the pending data's load enable, which the func ECO repaired.
+- Top level timing and slew in release 1.1 (R11): func setup +15.1 ps at SS, hold +5.6 ps at FF, shift hold +26.8 ps
+  at SS, worst slew 0.280 ns at SS and 0.292 ns at FF. The margins are thin: the detailed router's result was
+  -24.5 ps at SS on the pending data's load enable, which the func ECO repaired.
 - The global-route estimate is optimistic by 25.8 ps in WNS on T15 with the layer RC fitted to T10 (16.7 ps with
   the kit's RC), and single paths scatter from -25 to +56 ps. The fit does not carry over from one design to
   another, so global-route margins are judged with that error in mind.
