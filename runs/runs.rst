@@ -69,6 +69,12 @@ R11    both levels  release 1.1: signed  +15.1 ps      0             +5.6 ps    
                     off, both levels     (sign-off)                   (sign-off)
                     (78dfbac, make
                     signoff, 234 min)
+T22    olearia_hbe  global route         -1.1 ps       -1 ps         +1.8 ps      0         -        -
+                    (stopped; T23 patch
+                    + select lead 45)
+T23    olearia_hbe  routed, ECO, shift   +16.2 ps      0             +2.1 ps      0         0        8,079 um2
+                    ECO (T23 patch;      (stage)                      (stage)
+                    flat skew 136.6 ps)
 =====  ===========  ===================  ============  ============  ===========  ========  =======  ==========
 
 Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rst`` (P2, P3),
@@ -83,7 +89,9 @@ in ``grt/``), ``2026-12-27_routed_trial_T15.rst`` (T15, T18, T19 and T21, T15's 
 report in ``flat/T15_report.txt``),
 ``2026-12-27_m3_loop.rst`` (T16a, T16c and T17; T17's RTL in ``patches/T17_m3_loop.patch``, not applied),
 ``2026-12-27_release_1_1.rst`` (R11, release 1.1: summary, worst paths and sign-off logs in ``release_1_1/`` and
-``signoff/``, flat report in ``flat/R11_report.txt``, capture report in ``capture/R11_capture_report.txt``).
+``signoff/``, flat report in ``flat/R11_report.txt``, capture report in ``capture/R11_capture_report.txt``),
+``2026-12-27_channel_clock_buffers.rst`` (T22 and T23, flat report in ``flat/T23_report.txt``, patch in
+``patches/T23_channel_clock_buffers.patch``, not applied).
 Pictures: ``img/hbe_chan_placed.png`` (P1), ``img/hbe_chan_final.png`` (P5), ``img/olearia_hbe_placed.png`` (T3),
 ``img/olearia_hbe_final.png`` (T4), ``img/olearia_hbe_final_T8.png`` (T8), ``img/olearia_hbe_final_T10.png`` (T10),
 ``img/olearia_hbe_final_T15.png`` (T15).

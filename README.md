@@ -83,8 +83,8 @@ It runs the model tests, both testbenches with their coverage and mutants under 
 simulation, the partition's flow through global placement with the floorplan check and an early sign-off, and the
 top's early sign-off on its synthesized netlist. It took 17 minutes (1,008 s) on this 15-core machine in a clean
 clone with an empty HOME, at commit 8dd274a, 951 s at commit c8998a6, 1,039 s at commit 03f4df1, 1,130 s at
-commit 197443d, 1,129 s at commit f0c8a2f and 1,011 s at commit 3165b97 (with other runs on the machine; later
-commits change only run records).
+commit 197443d, 1,129 s at commit f0c8a2f, 1,011 s at commit 3165b97 and 777 s at commit 1c5b00e, the release 1.1 records (with
+other runs on the machine; later commits change only run records).
 
 `make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run --record` on the
 partition and on the top, and runs the hand-off and the project's own checks (partition clock report, flat
@@ -161,16 +161,17 @@ and the map proof redone with the data checked at each macro where it is written
 - M3's merge loop is short of margin at global route (+1.8 ps in T14's database, re-routed). An RTL change that
   runs the cell adder on both sources brought it to +7.7 ps without raising the design's worst (T17), and was not
   applied. What limits the loop now is clock skew within the datapath column.
-- Flat core_clk skew: 127.7 ps at SS in T15 against the 100 ps limit (77.8 ps at FF), from the partitions'
-  registers at 392.9 ps to the east pin channel's pending copy at 520.6 ps (T10: 82.7 ps, before that copy
-  existed). The top's own registers span 412.1 to 520.6 ps, so moving the partitions later alone cannot meet the
-  limit. Two trials on T14's placement moved the latest leaf drivers earlier at the tree stage, one onto the level
-  above (T18) and one onto drivers of their own in the channel (T19). Both made the latest register later, because
-  the early levels are far from the east channel over unbuffered wire, and both steps undid themselves. Routed
-  with the second step kept (T21), the extracted latest register came at 535.4 ps against 520.6 ps, which confirms
-  it. The late
-  tail also carries useful skew into the pending enables (M1's select registers launch at about 422 ps), which any
-  fix has to give back in the ECO. This class stays open in the flat-timing pending row.
+- Flat core_clk skew: 127.7 ps at SS in release 1.1 (R11) against the 100 ps limit (77.8 ps at FF), from the
+  partitions' registers at 392.9 ps to the east pin channel's pending copy at 520.6 ps (T10: 82.7 ps, before that
+  copy existed). This is the release's one unmet target, and it stays in `signoff/pending`. The east channel's
+  registers are clocked through a level-6 driver in the west channel and a channel buffer 75 um east of it, one
+  level and a crossing behind the west channel's registers. Three different attempts at that branch missed: T18
+  (late leaves onto the level above) and T19, routed as T21 (late leaves onto drivers of their own), made the
+  latest register later (535.4 ps routed); T23 (no channel buffer at a channel's edge, and the crossing buffers one
+  level up) loaded one level-4 driver with three crossing wires, whose stage extracted at 109 ps, and the skew
+  came to 136.6 ps (run record *Flat skew, channel clock buffers*). Not tried yet: a dedicated driver for each
+  crossing wire, and the partitions' pins later by a trunk delay. The late tail also carries useful skew into the
+  pending enables (+15.1 ps, the design's worst setup), which any fix has to give back in the ECO.
 - The ECO stage routes its new buffers' nets with the incremental router, whose layer assignment is not
   resistance-aware. Its first version routed every net on a changed cell again and made setup worse (T8 copy: -53.9
   to -106.7 ps; T10: -58.0 to -71.3 ps).
