@@ -91,3 +91,11 @@ registers hang behind a level-6 driver in the west channel and a 75 um crossing,
 added a stage or loaded a level-4 driver with the crossing wires. Not tried: a dedicated driver for each crossing
 wire beside its level-4 source, with no other load, and the partitions' pins later by a trunk delay (they hold the
 earliest registers, 392.9 ps, while the top's earliest stand at 412.1 ps).
+
+The same probe read the partitions' interface on T15's (and so R11's) routed database at SS, func mode, top
+alone: from the partitions to top registers setup +444.5 ps and hold +53.2 ps; into the partitions setup +693.1
+ps and hold +179.9 ps. A trunk delay of about 30 ps would cost the interface little, but alone it leaves the top's
+own span, 412.1 to 520.6 ps (108.5 ps), over the limit: 2,484 of the top's registers arrive before 425 ps, most
+of them the map queue's entries (729) and the aligner's words (458). An earlier east branch, on the other hand,
+gives back the pending enables' useful skew (+18.8 ps on the east copy), and at the east SRAMs, two of which are clocked at
+505.6 and 506.3 ps, the data from the pending copy would arrive earlier against the same clock, at a 50 ps hold.
