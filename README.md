@@ -36,7 +36,8 @@ on their own, so that 256 wires cross the SRAM columns in place of 1,024; every 
 parasitics before the SDC; a shift ECO stage times each corner alone on the extraction, as sign-off does, and
 repairs shift hold, removal and the scan enables; slew repair reaches the nets that both modes hold constant, the
 scan enable tree is cut into clusters of at most 16 SE pins, and the global-route estimate uses a layer RC fitted
-to T10's extraction. The pending copy is what made the skew miss: T10, before it, had 82.7 ps.
+to T10's extraction. The latest registers are now the east pending copy's; T10, before that copy existed, had a
+skew of 82.7 ps.
 
 ## Targets and results
 
