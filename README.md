@@ -84,7 +84,7 @@ It runs the model tests, both testbenches with their coverage and mutants under 
 simulation, the partition's flow through global placement with the floorplan check and an early sign-off, and the
 top's early sign-off on its synthesized netlist. It took 17 minutes (1,008 s) on this 15-core machine in a clean
 clone with an empty HOME, at commit 8dd274a, 951 s at commit c8998a6, 1,039 s at commit 03f4df1, 1,130 s at
-commit 197443d, 1,129 s at commit f0c8a2f, 1,011 s at commit 3165b97 and 777 s at commit 1c5b00e, the release 1.1 records (with
+commit 197443d, 1,129 s at commit f0c8a2f, 1,011 s at commit 3165b97, 777 s at commit 1c5b00e (the release 1.1 records) and 656 s at commit a1e914d (with
 other runs on the machine; later commits change only run records).
 
 `make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run --record` on the
