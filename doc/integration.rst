@@ -8,16 +8,17 @@ south edge. Inside, four copies of the hardened channel partition ``hbe_chan`` a
 SRAMs fill the foot under the notch. Behaviour at the ports and the register map are given in the *Olearia-HBE interface
 specification*, and the structure in the *Olearia-HBE design plan*.
 
-Every figure here names the run that produced it. Release 1.0 is run T10, one ``make signoff`` from a clean checkout
-with an empty build folder. It rebuilt the partition to the same figures as run P5 and signed it off again, and it
-built the top level to GDS and ran its sign-off, which fails. The steps that follow the two sign-off runs (hand-off,
-clock report, flat timing, capture report and the other checks) were run by hand in T10's build with the same
-commands. A partition figure given with P5 is one that T10 repeated. The kit's SRAM and register-file models have a
-typical view only, so every figure that rests on them (power, IR drop, and timing through the map SRAMs) is an
-estimate and is marked as one.
+Every figure here names the run that produced it. Release 1.1 is run R11, one ``make signoff`` in a fresh clone at
+commit 78dfbac with an empty build folder and no step run by hand. It built both levels to GDS, ran sign-off on each,
+and then ran the hand-off and the project's own checks (partition clock report and floorplan check, flat timing,
+capture report, scan shift, four-state reset runs, SLVT share and channel widths). The kit's SRAM and register-file
+models have a typical view only, so every figure that rests on them (power, IR drop, and timing through the map SRAMs)
+is an estimate and is marked as one.
 
-The block is not signed off. The partition passes sign-off, and the top level fails it on slack and slew. What it
-still misses is listed under "Known misses" at the end.
+Both levels are signed off in run R11. The partition passes 28 sign-off checks and the top level 29, each with
+``SIGNOFF PASS``. Of the project's own checks, flat timing fails on one limit, the core_clk skew through the
+hierarchy (127.7 ps at SS against 100 ps), so the block does not yet meet the acceptance of the statement of work.
+That miss is described under "Known misses" at the end.
 
 Outline and layers
 ------------------
@@ -57,8 +58,9 @@ Pins
 
 The 683 signal pins sit on the west and south edges and on the two faces of the notch, as the floorplan stage places
 them (``flow/olearia_hbe/floorplan.tcl``). Each is 0.024 um wide and reaches 0.192 um into the block from its edge. The
-coordinates below are pin centres in um, read from the floorplan database of run T8, which run T10 rebuilt
-byte-identical up to placement. The hand-off LEF of run T10 matches the routed database's ports in direction and shape.
+coordinates below are pin centres in um, read from the floorplan database of run T8. The floorplan stage and the
+constraints are unchanged from run T8 to run R11, and the hand-off of run R11 read its LEF back against the routed
+database's ports.
 
 .. list-table::
    :header-rows: 1
@@ -236,36 +238,38 @@ the top level's own registers, midway between early and late (the stand-alone SD
 as ``-reference_pin``). The chip must therefore balance the ``core_clk`` pin as a sink whose insertion is that mean
 arrival. ``hclk`` is handled the same way, and its tree stays at the top level.
 
-The mean arrivals are sign-off's own clock arrival figures of run T10, taken at the top level with the partitions'
-Liberty views. The flat figures come from timing both levels' routed netlists of run T10 with their extracted
-parasitics (``scripts/flat_timing.tcl``, ``runs/flat/T10_report.txt``). All figures are rising-edge arrivals after the
-pin. The map SRAM clock pins run about 35 ps ahead of the registers on purpose and are not counted.
+Run R11's committed reports do not give the mean over the top level's own registers, for either clock. Its worst-path
+report (``runs/release_1_1/olearia_hbe_worst_paths.txt``) shows the register that sign-off took as the reference in
+two paths: on core_clk at FF, ``u_align.g_lane[2].words[7][63]`` at 268.4 ps after the pin (the budget of
+``scan_out[14]``), and on hclk at SS, ``u_regs.zone[13][5]`` at 358.0 ps (the budget of ``hwdata[11]``).
+
+The flat figures below come from timing both levels' routed netlists of run R11 with their extracted parasitics
+(``scripts/flat_timing.tcl``, ``runs/flat/R11_report.txt``). They are rising-edge arrivals after the pin. The map SRAM
+and FIFO register-file clock pins run ahead of the registers on purpose and are not counted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 52 24 24
 
-   * - Arrival after the pin
+   * - Arrival after the pin, run R11
      - SS
-     - TT
      - FF
-   * - ``core_clk``, mean over the top level's registers, which the port budgets refer to
-     - 392.8 ps
-     - 296.0 ps
-     - 240.8 ps
-   * - ``core_clk``, all 19,294 registers of both levels in flat timing, late, from min to max (mean)
-     - 389.5 to 472.2 ps (409.1)
-     - not timed
-     - 234.2 to 296.4 ps (256.8)
-   * - ``hclk``, mean over its registers, which the port budgets refer to
-     - 383.4 ps
-     - 284.0 ps
-     - 225.7 ps
+   * - ``core_clk``, all 19,550 registers of both levels, late, from min to max (mean)
+     - 392.9 to 520.6 ps (413.9)
+     - 248.6 to 326.4 ps (259.9)
+   * - ``core_clk``, earliest register, early
+     - 335.0 ps
+     - 214.2 ps
+   * - ``core_clk``, the 12 SRAM and register-file clock pins, not counted
+     - 319.4 to 506.3 ps
+     - 204.2 to 312.5 ps
 
-The specification limits the core_clk insertion to 600 ps and its skew to 100 ps, measured flat over the hierarchy. On
-run T10 the flat skew is 82.7 ps at SS and 62.2 ps at FF, and the latest register sees the edge 472.2 ps after the pin
-at SS, so both limits are met. The hclk tree holds nine delay buffers, so that in shift its registers see ``test_clk``
-close to the core_clk registers' mean. Its mean in func therefore lies only 9.4 ps under the core_clk mean at SS.
+TT was not timed flat. The specification limits the core_clk insertion to 600 ps and its skew to 100 ps, measured
+flat over the hierarchy. In run R11 the latest register sees the edge 520.6 ps after the pin at SS, which meets the
+insertion limit, but the skew is 127.7 ps at SS (77.8 ps at FF) and misses its limit. The earliest registers are the
+partitions' at 392.9 ps, and the latest is the east pin channel's copy of the pending write at 520.6 ps. The hclk tree
+holds nine delay buffers (run R11), so that in shift its registers see ``test_clk`` close to the core_clk registers'
+mean.
 
 rx_clk at the pins
 ------------------
@@ -277,8 +281,8 @@ block's budget starts at its pins. Each ``rx_clk`` pin drives its partition's pi
 specification asks the block's own tree to reach every rx_clk register of the lane 120 to 220 ps after the pin, at SS
 and at FF.
 
-The per-lane figures below come from the capture report of run T10 (``make capture-report``,
-``runs/capture/T10_capture_report_SS.txt`` and ``_FF.txt``), and flat timing of the same run gives the same figures. The
+The per-lane figures below come from the capture report of run R11 (``make capture-report``,
+``runs/capture/R11_capture_report.txt``), and flat timing of the same run gives the same figures. The
 data-to-clock spread is taken over each lane's 65 capture flops (``rx_data`` and ``rx_valid``), and the slack is timed
 against the window at the pins with the block's uncertainty and derates. The four lanes share one partition netlist and
 each top pin drives its partition's pin directly, so they differ by less than 1 ps.
@@ -301,16 +305,16 @@ each top pin drives its partition's pin directly, so they differ by less than 1 
      - 125.4 to 144.5 ps
    * - data-to-clock spread over the capture flops
      - at most 50 ps
-     - 29.3 to 29.6 ps
-     - 12.5 to 12.6 ps
+     - 30.2 to 30.4 ps
+     - 10.0 to 10.4 ps
    * - capture setup slack against the window
      - at least 0
-     - 690.4 to 690.7 ps
-     - 718.8 to 719.0 ps
+     - 662.2 to 662.5 ps
+     - 709.2 to 709.3 ps
    * - capture hold slack against the window
      - at least 0
-     - 433.1 to 433.3 ps
-     - 444.7 ps
+     - 456.9 to 457.0 ps
+     - 454.7 ps
 
 Resets
 ------
@@ -357,14 +361,20 @@ The block has 24 chains, each on one functional clock and all shifted on test_cl
 low), so only the routed netlists have them. The reset synchronizers' flops are left off the chains. Only shift is a
 constrained mode of the block, and scan capture timing is not part of the hand-off.
 
-The table is the scan description that ``make handoff`` traced through both routed databases of run T10
-(``scripts/handoff_scan.py``, copied to ``runs/handoff/T10_olearia_hbe_scan.txt``). Runs T4 and T8 gave the same table.
-It holds 20,424 scan flops and 0 lockup latches, since no chain changes clock tree. The partition's three core_clk
-chains come out inverted at ``scan_out``, and a pattern must expect the complement of what it shifted in there.
+Every chain stays on one clock tree, so no chain needs a lockup latch. The partition's three core_clk chains come out
+inverted at ``scan_out``, and a pattern must expect the complement of what it shifted in there.
+
+The lengths and polarities in the table are those of the scan description that ``make handoff`` traced through both
+routed databases of run T10 (``scripts/handoff_scan.py``, copied to ``runs/handoff/T10_olearia_hbe_scan.txt``), 20,424
+scan flops in all. Run R11 traced its own description into ``build/handoff/olearia_hbe_scan.txt``, which is not
+committed, and that file is the one to use with the release 1.1 views. R11's scan shift simulation passed on all 24
+chains in 1,187 cycles, which is its longest chain plus 150, so the longest chain has 1,037 flops as in T10. Flat timing
+counts 256 more core_clk registers in R11 than in T10 (19,550 against 19,294), the size of the east pin channel's
+pending copy, which T10 did not have, so the top's core_clk chains are longer in R11 than the T10 lengths below.
 
 =====  ===============  ================  ===========  ================  =======  =======  ========
 chain  scan in          scan out          level        functional clock  length   lockup   scan_out
-                                                                         (flops)  latches  polarity
+                                                                         in T10   latches  polarity
 =====  ===============  ================  ===========  ================  =======  =======  ========
 0      ``scan_in[0]``   ``scan_out[0]``   ``u_chan0``  core_clk          1,037    0        inverted
 1      ``scan_in[1]``   ``scan_out[1]``   ``u_chan0``  core_clk          1,037    0        inverted
@@ -398,10 +408,9 @@ Power
 The supply nets are ``VDD`` and ``VSS``, nominally 0.7 V. The chip feeds each rail from bumps on a 50 um pitch with
 16 um pads, landing on the block's M9 straps. ``VDD`` pads are centred at (25 + 50i, 25 + 50j) um and ``VSS`` pads at
 (50 + 50i, 50 + 50j) um for whole i and j from 0, which gives 40 ``VDD`` and 30 ``VSS`` sites with no pad over the
-notch. The static drop analysis assumes exactly these sites (run T10 gives the same list as T4 and T8), each feeding the
-M9 straps of its rail under the pad at spots 4 um apart (400 points for ``VDD`` and 300 for ``VSS``). Below the bumps
-the top level has its mesh on M8 and M9 and straps on M5 to M7, and each partition has M5 straps over M1 and M2
-followpins.
+notch. The static drop analysis assumes exactly these sites, each feeding the M9 straps of its rail under the pad at
+spots 4 um apart (the 400 points for ``VDD`` and 300 for ``VSS`` of run R11's sign-off). Below the bumps the top level
+has its mesh on M8 and M9 and straps on M5 to M7, and each partition has M5 straps over M1 and M2 followpins.
 
 The specification's 3% static drop per rail is measured from the bump sites and shared as 2.0% at the top and 1.0% in
 each partition, because the drops of the two levels add. The partition's figure is taken from its own M5 supply pins as
@@ -412,41 +421,36 @@ The static drop of each level, as ``signoff`` measures it, is an estimate, becau
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 24 14 24 12
+   :widths: 25 15 30 15 15
 
    * - Level
      - Rail
      - Static drop (estimate)
      - Share
-     - Worst point
      - Run
    * - top level
      - ``VDD``
-     - 0.91% (6.39 mV)
+     - 0.91% (6.4 mV)
      - 2.0%
-     - supply of partition ``u_chan0`` at (45.0, 46.7) um
-     - T10
+     - R11
    * - top level
      - ``VSS``
-     - 1.56% (10.9 mV)
+     - 1.56% (11.0 mV)
      - 2.0%
-     - map SRAM ``u_map_ram6``
-     - T10
+     - R11
    * - ``hbe_chan``
      - ``VDD``
-     - 0.79% (5.5 mV)
+     - 0.79%
      - 1.0%
-     - FIFO register file
-     - P5
+     - R11
    * - ``hbe_chan``
      - ``VSS``
-     - 0.81% (5.7 mV)
+     - 0.81%
      - 1.0%
-     - FIFO register file
-     - P5
+     - R11
 
-The two levels' worst figures add up to 1.70% on ``VDD`` and 2.37% on ``VSS``, within the 3%. The partition's figures
-of run T10 are the same as P5's.
+The two levels' figures add up to 1.70% on ``VDD`` and 2.37% on ``VSS``, within the 3%. R11's reports do not say where
+the worst point of each level lies.
 
 The power figure comes from the top testbench's workload run, which streams all four lanes at one word per rx_clk cycle
 with the map enabled, with activity counted from 632.5 to 4,759.1 ns and applied at TT in func mode. It is an estimate,
@@ -460,15 +464,12 @@ cell delays.
    * - Power, workload run (estimate)
      - Figure
      - Run
-   * - whole block
-     - 157.9 mW
-     - T10
-   * - of which macros (four partitions and eight map SRAMs)
-     - 133.2 mW
-     - T10
+   * - whole block, each partition counted with its own run's figure
+     - 157.6 mW
+     - R11
    * - each ``hbe_chan``, in its own workload run
      - 15.3 mW
-     - P5
+     - R11
 
 Hand-off views
 --------------
@@ -519,21 +520,20 @@ Some findings go with the views:
 - Each port budget in the stand-alone SDC refers to the register nearest the mean clock arrival at SS, TT and FF
   together, while sign-off picks that register for each corner alone.
 
-On run T10 every view of both levels read back, with the findings above (``runs/handoff/T10_readback.txt``). The
-read-back judges the constraints by a clean ``check_setup``, not the slack. With them the top level times to setup
--21.9 ps and hold +24.1 ps at SS in func, as at sign-off, and to hold -27.1 ps at SS in shift. The SDC files were read
-back at SS only, not on the flat netlist of both levels, and the Liberty models were not compared with the layout's
-timing.
+On run R11 every view of both levels read back (the hand-off step passed, ``runs/release_1_1/summary.txt``). Its
+read-back lines were not committed, so the slack that the read-back recorded with each SDC is not given here. The
+read-back judges the constraints by a clean ``check_setup``, not the slack. The SDC files were read back at SS only,
+not on the flat netlist of both levels, and the Liberty models were not compared with the layout's timing.
 
 Known misses
 ------------
 
-The block does not pass sign-off. The partition signs off in run T10 as in P5, and the top level's sign-off of run T10
-(``runs/signoff/olearia_hbe_T10.txt``) passes 22 checks, among them DRC, placement, clocks, crossings, equivalence and
-power. Its grid, IR drop, LVS and routing checks passed every item of their own and failed only because the pending list
-still held rows for them that no longer excused anything. Those rows are removed. The misses below stand in the
-project's pending list. Sign-off wrote the top level's figures into the figures record of the run's own checkout, and
-they are not committed, because the top is not signed off.
+Both levels pass sign-off in run R11 (``runs/signoff/hbe_chan_R11.txt`` and ``runs/signoff/olearia_hbe_R11.txt``).
+The top level's worst figures there are setup +15.1 ps at SS and hold +5.6 ps at FF in func, shift hold +26.8 ps at
+SS, and a worst slew of 0.280 ns at SS and 0.292 ns at FF against the 0.32 ns limit. The partition keeps +34.8 ps of
+setup at SS, +12.0 ps of func hold at FF and +6.4 ps of shift hold at FF
+(``runs/release_1_1/hbe_chan_worst_paths.txt``). One target of the specification is missed, and it stands in the
+project's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -542,30 +542,23 @@ they are not committed, because the top is not signed off.
    * - Check
      - Miss
      - Run
-   * - top-level slack
-     - func setup -21.9 ps at SS (TNS -533.7 ps) on 43 SRAM write-data inputs behind M1's in-flight compare, through
-       two long repeater nets to the far SRAM column (an estimate, because the paths end at the map SRAMs). In shift,
-       hold misses by 26.9 ps at SS from ``scan_in[23]`` into the first flop of a top chain (3 endpoints), and
-       removal by 5.4 ps at SS from ``hresetn`` into the AHB reset synchronizer. Hold in func is met (+24.3 ps at
-       SS, +6.2 ps at FF), and so are the func budgets of every ``scan_out`` (+108.3 ps setup, +96.5 ps hold at SS).
-     - T10
-   * - top-level electrical
-     - 17 pins over the 0.32 ns slew limit at SS, 21 at TT and 25 at FF. The worst are a map crossing repeater's input
-       (0.432 ns at SS) and the scan enables of lane 3's aligner registers (0.355 ns at FF), which the func repair
-       holds constant.
-     - T10
    * - flat timing
-     - func setup -21.9 ps at SS on the same 43 endpoints as sign-off. In shift, hold misses by 20.9 ps at SS and
-       5.7 ps at FF from ``scan_in[23]``, by 15.1 ps at SS and 4.1 ps at FF from the ``scan_en`` pin into the scan
-       enables of six ``cfg_threshold`` registers of the top, and by 1.2 ps at SS from ``scan_in[21]``. Sign-off finds
-       no miss from ``scan_en``. Func hold (+6.2 ps at FF), core_clk insertion and skew, rx_clk insertion and the
-       capture spread are within their limits (``runs/flat/T10_report.txt``).
-     - T10
+     - core_clk skew through the hierarchy 127.7 ps at SS against 100 ps (77.8 ps at FF), from the partitions'
+       registers at 392.9 ps to the east pin channel's pending copy at 520.6 ps. The east channel's registers are
+       clocked through a driver in the west channel and a channel buffer 75 um east of it, one level and a crossing
+       behind the west channel's registers. Setup, hold, core_clk insertion, rx_clk insertion and the capture limits
+       pass in the same flat run (``runs/flat/R11_report.txt``).
+     - R11
 
-The README lists some further open points. The top level has 3.5 times the cells of its first estimate, and the
-statement's total of about 112,000 placed cells is exceeded (about 165,000 with the partitions' clock trees and hold
-buffers). In the partition's own clock report the rx_clk window at FF has about 1 ps to spare (121.2 ps against
-120 ps, run T10 as P5). Four mutants survive signoff's mutation check, and all four (``filter_reset_n``,
-``gate_reset_n`` and ``guard_update`` stuck at 1, and ``capture_enable`` stuck at 1) are proved equivalent at the
-ports under the proof harnesses' stated constraints. The top level's stitch writes no chain list, so the scan
-description traces the top's eight chains from the netlist and compares only the partition's chains with a list.
+The skew is inside the block. Flat timing of run R11 meets setup and hold across the hierarchy in both modes (func
+setup +15.1 ps at SS, hold +5.6 ps at FF, shift hold +26.8 ps at SS and +5.6 ps at FF), and its sign-off meets the
+port budgets above.
+
+The README lists some further open points. The top level has 58,786 cells routed in run R11, about 3.7 times its first
+estimate of 16,000, and the whole block has 168,046 (four partitions of 27,315), against the statement's total of
+about 112,000 placed cells. In R11's flat timing the earliest rx_clk register at FF sees the edge 122.6 ps after the
+pin, 2.6 ps above the 120 ps floor. Four mutants survive sign-off's mutation check in R11 (``guard_update`` and
+``filter_reset_n`` stuck at 1 in the partition, ``gate_reset_n`` and ``capture_enable`` stuck at 1 at the top), and
+all four are proved equivalent at the ports under the proof harnesses' stated constraints. The top level's stitch
+writes no chain list, so the scan description traces the top's eight chains from the netlist and compares only the
+partition's chains with a list.

@@ -62,6 +62,9 @@ port                      dir   clock        function
 ``scan_out[23:0]``        out   test_clk     chain outputs, same order
 ========================  ====  ===========  ==============================================================
 
+rx_clk and hclk run at or below their rated 625 and 250 MHz. core_clk runs at least 1.7 times as fast as every
+rx_clk, and may stop only while no reset is held.
+
 In functional mode ``test_mode`` and ``scan_en`` are 0. The scan outputs are driven low in the RTL, and the chains are
 stitched in the layout.
 
@@ -108,12 +111,15 @@ Receive lane and FIFO
 
 The capture flops register ``rx_data`` and ``rx_valid`` at every rising rx_clk edge, and a valid word is written into
 the 64-word FIFO in the next rx_clk cycle. The core side reads one word whenever the FIFO is not empty, at most one
-per core cycle. A word that arrives while the FIFO holds 64 words is dropped and counted in ``st_fifo_drops``. The lane
-delivers 625/1060 = 0.59 words per core cycle at most, so in normal running the FIFO holds one or two words.
+per core cycle. A word that arrives while the FIFO is full as its write side sees it is dropped and counted in
+``st_fifo_drops``. The write side sees the read pointer through a two-flop synchronizer, so its view is two to three
+rx_clk cycles old. The lane delivers 625/1060 = 0.59 words per core cycle at most, so in normal running the FIFO holds
+one or two words. After a stop of core_clk, a word can be dropped between two words that are taken.
 
-The core side reads no word in the cycle in which an epoch starts, so that every window update of the old epoch is
-made before the windows are loaded. While ``cfg_enable`` is 0 the core side still reads the FIFO, so that it never fills, and discards every word it
-reads. Such words do not appear on ``ch_*``.
+The core side reads no word in the cycle in which an epoch starts, so that every window update that the old epoch
+makes comes before the windows are loaded. The last G words of an epoch make no window update. While ``cfg_enable``
+is 0 the core side still reads the FIFO, so that it never fills, and discards every word it reads. Such words do not
+appear on ``ch_*``.
 
 Defect gate and rank filter
 ---------------------------
@@ -138,7 +144,8 @@ baseline B(k) is the value of the entry with rank r in S(k). For every k < 0, B(
    entry, and by plus one if its value is greater than x(k). The ring pointer advances modulo N, and the fill count
    (the number of real samples in the window) rises by one, to at most N.
 4. Dropped sample. The window is left unchanged, and the pixel's run count (consecutive dropped samples) rises by
-   one. A kept sample sets the run count to 0. When the run count reaches M+1 the drop is a haze step, not a defect:
+   one. A kept sample sets the run count to 0. When the run count reaches or passes M+1 (M may have been lowered)
+   the drop is a haze step, not a defect:
    the window is loaded as S(-1), the fill count and run count return to 0, and ``st_haze_step`` pulses once for the
    word.
 5. Settled. Pixel p is settled after word k when its fill count is at least r+1, so that the entry at rank r is a
@@ -159,8 +166,9 @@ B(34) = 1,004, so it is a defect. Samples of words 38 to 42 in pixel 0 are dropp
 which is unaffected, and words 41 to 43 all leave with baselines made before the defect.
 
 A configuration change reaches the four partitions in one core cycle. Words inside a partition's pipeline at that
-moment (at most 6) may be processed with either value. To change ``cfg_guard`` or ``cfg_rank`` with a defined result,
-apply it together with a re-acquire, or while the lane is disabled.
+moment (at most 6) may be processed with either value. Each field may switch at a different word. After a guard
+change, which of the old epoch's last window updates are made is free. To change ``cfg_guard`` or ``cfg_rank`` with a
+defined result, apply it together with a re-acquire, or while the lane is disabled.
 
 Top-level stream
 ----------------
@@ -177,7 +185,8 @@ for each lane. In every core cycle the aligner does one of the following, in thi
    oldest word.
 
 Every dropped word is counted in ``ALIGN_DROPS``. A lane that drops 8 words without taking part in a set between them
-sets its bit in ``STATUS.misaligned``. Words of a lane that is not enabled are discarded without counting.
+sets its bit in ``STATUS.misaligned``. A status clear does not restart a lane's count of drops. Words of a lane that
+is not enabled are discarded without counting.
 
 The aligner loses nothing while the skew between lanes at the pins is at most 4 words. The buffer depth of 8 covers
 that skew and the synchronizers' jitter of up to 2 words on either lane.
@@ -216,13 +225,13 @@ bits          content
 127           frozen
 ============  =====================================================
 
-A set is eligible for the map when ``CTRL.map_enable`` is 1, no map clear is running, and every enabled lane's word
-in it is settled. Eligible sets are counted from 0 after a core reset and after each map clear, and the map takes the
+A set is eligible for the map when ``CTRL.map_enable`` is 1, no map clear is running, and every enabled lane's word in
+it is settled. Eligible sets are counted from 0 after a core reset and after each map clear, and the map takes the
 eligible sets whose count is a multiple of 2^``DECIMATE``. Each taken set is one update of its cell: for each enabled
 channel c the mean of its four reported baselines (their sum divided by four, rounded down, 14 bits) is added to sum
-c, and the count rises by one. A frozen cell is never changed. If any sum would pass 16,777,215 or the count would pass
-2^31-1, the update is not made, the cell's frozen bit is set, and ``STATUS.saturated`` is set. Sum over count therefore
-stays a true mean for every cell.
+c, and the count rises by one. An update of a frozen cell changes nothing and sets no status bit. If any sum would
+pass 16,777,215 or the count would pass 2^31-1, the update is not made, the cell's frozen bit is set, and
+``STATUS.saturated`` is set. Sum over count therefore stays a true mean for every cell.
 
 The map takes one update per core cycle, with one exception: five or more different words of one macro that follow
 one another among the updates (for example a sector stride of 7 within one zone pair, which visits eight words of one
@@ -234,8 +243,9 @@ per cycle and fills it after about 180 cycles, or about 105 sets.
 
 A map clear is started by an apply with ``CTRL.map_clear`` set. It discards every queued and unfinished update and
 writes zero to every word of the eight SRAMs, which takes about 260 core cycles. ``STATUS.clear_busy`` is 1 meanwhile.
-Sets that become eligible during the clear are discarded and counted in ``MAP_DROPS.clear``. A map read that arrives
-during a clear is answered after it. After a core reset the map contents are undefined until a clear.
+An apply with map_clear while a clear runs starts the clear again. Sets that become eligible during the clear are
+discarded and counted in ``MAP_DROPS.clear``. A map read that arrives during a clear is answered after it. After a
+core reset the map contents are undefined until a clear.
 
 AHB-Lite slave
 --------------
@@ -244,7 +254,8 @@ The slave takes 32-bit transfers only. A transfer with ``hsize`` other than word
 ERROR response (two cycles, ``hresp`` = 1 with ``hreadyout`` = 0 and then 1). Register reads and writes complete with
 no wait state. Bit 16 of ``haddr`` selects the map window.
 
-Register map (``haddr[16]`` = 0; unlisted addresses read 0 and ignore writes):
+Register map (``haddr[16]`` = 0; unlisted addresses, and bits that a register does not list, read 0 and ignore
+writes):
 
 =========  ===============  ====  ===============  ==============================================================
 offset     name             type  reset            content
@@ -284,25 +295,29 @@ counts sets that would have been eligible during a clear, before decimation. Wri
 ignored and get OKAY.
 
 The status registers are a copy of core-side values that the core side sends continuously. A read returns values at
-most 20 hclk cycles old. ``STATUS[11:10]`` and ``STATUS[12]`` are live hclk-side values.
+most 20 hclk cycles old. ``STATUS[11:10]`` and ``STATUS[12]`` are live hclk-side values, from the first cycle after
+``hresetn``. After ``hresetn`` the status registers read their reset values until the first copy arrives, and that
+copy is at most 20 hclk cycles old.
 
 Map window (``haddr[16]`` = 1): ``haddr[15:13]`` macro, ``haddr[12:5]`` address, ``haddr[4]`` half, ``haddr[3:2]``
 word k of the cell, which is cell bits ``32k+31:32k``. Writes get an ERROR response. A read of word 0, or of any word
-of a cell other than the one last read, takes a snapshot (after ``hresetn`` no cell counts as last read): the request crosses to the core side, enters the update
-queue as an update that adds nothing, and returns the whole cell with every update that entered the queue before it.
-The slave holds ``hreadyout`` low meanwhile, normally for 8 to 20 hclk cycles. Reads of words 1 to 3 of the
-snapshot's cell return from the snapshot with no wait state, so a cell is never read torn.
+of a cell other than the one last read, takes a snapshot (after ``hresetn`` no cell counts as last read). The
+request crosses to the core side, enters the update queue as an update that adds nothing, and returns the whole cell
+with every update that entered the queue before it. The slave holds ``hreadyout`` low meanwhile, for 8 to 20 hclk
+cycles at the lanes' rate. A snapshot enters the queue only in a core cycle without a new update, so it waits longer
+while updates arrive in every cycle. Reads of words 1 to 3 of the snapshot's cell return from the snapshot with no
+wait state, so a cell is never read torn. A snapshot read that ends with ERROR makes no cell the one last read.
 
 Accesses that need the core side are map reads that take a snapshot and writes to ``APPLY``. They get an ERROR
 response while the core side is in reset (``STATUS.core_in_reset``), and also in the following case. When a snapshot
 is not answered within 1,024 hclk cycles (core_clk stopped, for example), the read ends with ERROR and the request is
-abandoned. An apply whose copy is not taken within 1,024 hclk cycles is abandoned in the same way; its ``APPLY`` write
-had already completed, so ``APPLY[0]`` stays 1 and configuration writes keep getting ERROR until it is answered or the
-core side is reset. A core reset cancels a pending apply, and ``APPLY[0]`` and the action bits then read 0. A map read
-that arrives while an apply is pending waits for it and then takes its snapshot. While a request is abandoned (``STATUS.abandoned``), every access that needs the core side
-gets ERROR, until the abandoned request is answered or the core side is reset. Each request carries a sequence bit,
-and an answer whose bit does not match the open request is discarded, so a request cut off by a reset of either side
-never answers a later one.
+abandoned. An apply whose copy is not taken within 1,024 hclk cycles is abandoned in the same way. Its ``APPLY`` write
+has already completed, so ``APPLY[0]`` stays 1 and configuration writes keep getting ERROR until it is answered or
+either side is reset. A core reset cancels a pending apply, and ``APPLY[0]`` and the action bits then read 0. A map
+read that arrives while an apply is pending waits for it and then takes its snapshot. While a request is abandoned
+(``STATUS.abandoned``), every access that needs the core side gets ERROR, until the abandoned request is answered or
+either side is reset. Each request carries a sequence bit, and an answer whose bit does not match the open request is
+discarded, so a request cut off by a reset of either side never answers a later one.
 
 An access that starts in the first cycle after ``hresetn`` rises completes correctly: the slave inserts wait states
 until its own synchronized reset has ended and then performs the transfer. The flag that holds such an access is
@@ -312,10 +327,10 @@ is; a release that falls within a flop's recovery time of an hclk edge may lose 
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in every domain that it clears. Functional flops
-are reset synchronously from the synchronizer's output through two pipeline stages, so every clock must run during a
-reset, and outputs take their reset values within 5 cycles of their own clock after the reset pin falls. No port
-accepts a transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously and released synchronously in every domain that it clears. Functional flops are
+reset synchronously from the synchronizer's output through two pipeline stages, so every clock, core_clk included,
+must run during every reset, hresetn as well. Outputs take their reset values within 5 cycles of their own clock after
+the reset pin falls. No port accepts a transfer while the logic behind it is in reset.
 
 ================  ==============  =============================================================================
 reset             minimum low     effect of this reset alone
@@ -331,7 +346,9 @@ reset             minimum low     effect of this reset alone
                                   side answers core-side accesses with ERROR while it lasts and for up to 4 hclk
                                   cycles after it ends.
 ``hresetn``       128 ns          returns the AHB registers to their reset values and abandons an open request
-                                  without an ERROR. The core-side shadow configuration is kept.
+                                  without an ERROR. It ends an abandoned state (``STATUS.abandoned``). An apply
+                                  that it cuts off takes effect whole or not at all. The core-side shadow
+                                  configuration is kept.
 ================  ==============  =============================================================================
 
 Any combination of the resets, asserted together for the longest of these lengths, returns the design to its reset

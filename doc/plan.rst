@@ -660,54 +660,61 @@ In shift mode every port gets 4,000 ps (40% of the test_clk period) outside.
 As built
 --------
 
-The figures in this section come from run T10, the release run, which rebuilt the partition to the same figures as
-run P5 and built the top level to GDS. The SRAM-related timing rests on the kit's typical-only models, so it is an
-estimate.
+The figures in this section come from run R11, release 1.1, which built both levels from a clean clone and signed
+both off. Timing through the SRAMs rests on the kit's typical-only models, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - ``hbe_chan`` (T10, as P5)
-     - ``olearia_hbe`` (T10)
+     - ``hbe_chan`` (R11)
+     - ``olearia_hbe`` (R11)
    * - outline
-     - 80.46 by 80.46 um (6,474 um2)
-     - L in a 354.24 by 356.40 um box (126,252 um2), notch from (212.54, 196.56)
+     - 80.46 by 80.46 um (6,473.8 um2)
+     - L in a 354.24 by 356.40 um box (126,251 um2), notch from (212.54, 196.56)
    * - starting utilization (floorplan stage)
-     - 53.9% (3,072 um2 of cells and the 234 um2 SRAM in a 78.30 um square core)
-     - 51.9% of the L (5,541 um2 of cells and 48,239 um2 of partitions and SRAMs in 103,602 um2)
+     - 53.9%
+     - 51.9% of the L in run T3, not measured again
    * - cells synthesized, routed
      - 24,617, 27,315
-     - 43,078, 56,123
+     - 46,338, 58,786
    * - standard-cell area, routed
-     - 3,574 um2
-     - 7,906 um2
+     - 3,573.5 um2
+     - 8,044.1 um2
+   * - SLVT share, routed
+     - 15.54%
+     - 4.66%
    * - setup WNS at SS, hold WNS at FF (sign-off, func)
      - +34.8 ps, +12.0 ps
-     - -21.9 ps, +6.2 ps
+     - +15.1 ps, +5.6 ps
 
 The clock trees as built:
 
 * ``rx_clk`` in the partition: a port buffer at the pin, the test clock mux, a return driver and eight leaf drivers
   sized by script, which reach every rx_clk register 168.4 to 208.4 ps after the block pin at SS and 122.6 to
   156.3 ps at FF in flat timing.
-* ``core_clk`` at the top: the test clock mux held beside the ``core_clk`` and ``test_clk`` pins, two delay buffers,
-  then the tree builder's tree for the top's registers, with 7 buffers on the tree nets into the map channels. The
-  partitions hang on an SLVT trunk by script from the pin (root, one repeater, middle driver, two branch drivers of
-  BUFx12f), and a copy of that trunk from the ``test_clk`` pin feeds their ``test_clk`` pins. The tree stage
-  estimated the top's registers at a mean of 438.9 ps and the partitions' at 462.3 to 462.4 ps at SS. Flat over both
-  levels the registers see the edge 389.5 to 472.2 ps after the pin at SS (skew 82.7 ps) and 234.2 to 296.4 ps at FF
-  (skew 62.2 ps), against 600 ps and 100 ps.
-* M1's 72 compare registers (word and valid of M1 to M4, the run and the pending write) hang on five drivers of their
-  own, aimed 20 ps ahead of the register mean, and the tree stage put them at 412.1 to 441.2 ps at SS.
-* ``hclk``: the test clock mux beside the pins and nine delay buffers, so that in shift the hclk registers see
-  ``test_clk`` within 15 ps of the core_clk registers' mean (estimated 431.2 against 438.0 ps at SS). At sign-off
-  the hclk mean is 383.4 ps and the core_clk mean 392.8 ps at SS.
+* ``core_clk`` at the top: the test clock mux held beside the ``core_clk`` and ``test_clk`` pins, three delay
+  buffers, then the tree builder's tree for the top's registers, with channel buffers on the tree nets into the map
+  channels. The partitions hang on an SLVT trunk by script from the pin (root, one repeater, middle driver and branch
+  drivers of BUFx12f), and a copy of that trunk from the ``test_clk`` pin feeds their ``test_clk`` pins. Flat over
+  both levels the registers see the edge 392.9 to 520.6 ps after the pin at SS (skew 127.7 ps) and 248.6 to
+  326.4 ps at FF (skew 77.8 ps), against 600 ps and 100 ps. The earliest are the partitions' registers, and the
+  latest the east pin channel's pending copy, which hangs on a driver in the west channel and a channel buffer 75 um
+  east of it.
+* M1's compare registers (word and valid of M1 to M4, the run and the pending write) hang on drivers of their own,
+  at most 16 registers each, aimed 20 ps ahead of the register mean at the tree stage. The design's worst setup path
+  launches from one of them (``m1_word[8]``, clocked 449.0 ps after the pin at SS in sign-off) into the pending
+  data's load enable.
+* ``hclk``: the test clock mux beside the pins and nine delay buffers, which hold the hclk registers back until, as
+  the tree stage estimates it, their mean is no more than 15 ps under the core_clk registers' mean. In shift both
+  trees run on ``test_clk``, and hclk registers drive core_clk ones.
 * The map SRAM clocks hang on the register tree 35 ps ahead of the registers that drive them, cut from the planned
-  60 ps because run T8's write data missed setup while the read side had 63 ps to spare.
+  60 ps because run T8's write data missed setup while the read side had 63 ps to spare. Flat timing puts the 12
+  SRAM and register-file clock pins at 319.4 to 506.3 ps at SS, and leaves them out of the skew.
 
-The margins that this leaves are small. The partition keeps 34.8 ps of setup and 6.4 ps of hold at sign-off (hold in
-shift at FF), and its rx_clk floor at FF is 1.2 ps above the 120 ps limit in its own clock report (2.6 ps in flat
-timing). The top still misses setup by 21.9 ps on the SRAM write data, and the flat core_clk skew at SS leaves
-17.3 ps under its limit.
+The margins that this leaves are small. The partition keeps 34.8 ps of setup and 6.4 ps of hold at sign-off (hold
+in shift at FF), and its earliest rx_clk register at FF is 2.6 ps above the 120 ps limit in flat timing. The top
+keeps 15.1 ps of setup at SS, on the pending data's load enable, 5.6 ps of hold at FF in both modes, and its worst
+slew (0.292 ns at FF) is 0.028 ns under the limit. The flat core_clk skew misses its limit by 27.7 ps at SS, and the latest register leaves 79.4 ps under
+the insertion limit.

@@ -75,18 +75,18 @@ Coverage
    * - ``core_rst_n``
      - clock-stop time-out
      - ``olearia_hbe_tb test=clock_stop`` (a core reset while a request is abandoned, and a core reset while a map
-       read waits on a stopped core_clk, which must end the read with ERROR at once)
+       read waits on a stopped core_clk, which must end the read with ERROR at once. There core_clk runs again two
+       hclk cycles after the reset falls, and then for the reset's full minimum length)
    * - ``hresetn``
      - alone, in traffic
      - ``olearia_hbe_tb test=resets`` ("hresetn alone", cutting a register read while words stream)
    * - ``hresetn``
      - access in the first cycle after it
      - ``olearia_hbe_tb test=resets`` (an ``ID`` read, and after a second pulse a map read, each in the first hclk
-       cycle after the release); ``olearia_hbe_tb test=handshake`` and ``test=clock_stop`` (an ``ID`` read after
-       every pulse)
+       cycle after the release); ``olearia_hbe_tb test=handshake`` (an ``ID`` read after every pulse)
    * - ``hresetn``
      - minimum length, alone
-     - ``olearia_hbe_tb test=resets``, ``test=handshake``, ``test=clock_stop``
+     - ``olearia_hbe_tb test=resets``, ``test=handshake``
    * - ``hresetn``
      - minimum length, with the other resets
      - ``olearia_hbe_tb test=resets`` ("every reset together"); four-state run of the top
@@ -101,11 +101,6 @@ Coverage
      - each cycle of the map readout snapshot
      - ``olearia_hbe_tb test=handshake`` (hresetn in each hclk cycle of a map read, then a read of another cell,
        which must not take the late answer)
-   * - ``hresetn``
-     - clock-stop time-out
-     - ``olearia_hbe_tb test=clock_stop`` (hresetn while a map read waits on a stopped core_clk, and hresetn while a
-       request is abandoned; reads must end at their time-out while the clock is stopped and return the right cell
-       once it runs)
    * - ``rx_rst_n[i]``
      - alone, in traffic
      - ``hbe_chan_tb test=resets`` (at one of four points of the rx cycle); ``olearia_hbe_tb test=resets`` (each lane in
@@ -135,7 +130,7 @@ Coverage
 Not covered
 -----------
 
-The following rows have no test, for the reasons given.
+The following rows have no test of an outcome that the specification defines, for the reasons given.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +146,14 @@ The following rows have no test, for the reasons given.
      - configuration handshake, map readout snapshot, clock-stop time-out
      - Not applicable. The lane reset clears only the lane's capture flops and FIFO, and none of these transfers
        holds lane state.
+   * - ``hresetn``
+     - clock-stop time-out
+     - Outside the specification, because core_clk may stop only while no reset is held. With core_clk stopped
+       across ``hresetn``, a later snapshot read can be answered with another cell's data. ``olearia_hbe_tb
+       test=clock_stop`` still runs the case: ``hresetn`` while a map read waits on a stopped core_clk, and again
+       while a request is abandoned. In that run the reads end with ERROR at their time-out while the clock is
+       stopped, the abandoned state clears once it runs, and the three cells then read back as expected. That is one
+       sequence, not a supported outcome. No test asserts ``hresetn`` in an abandoned state with core_clk running.
    * - ``hresetn``
      - release within a flop's recovery time of an hclk edge
      - The specification allows the access of the first cycle to be lost in that case, so either outcome passes and
