@@ -37,9 +37,10 @@
       "+test=resets",
       "+test=reset_phase",
       "+test=config",
-      "+test=resets +seed=7",
       "+test=reset_phase +seed=11",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=config_in_traffic",
+      "+test=max_defect_lower"
     ]
   },
   "spec": "doc/interface.rst",

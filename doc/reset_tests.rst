@@ -43,9 +43,9 @@ Coverage
      - Test
    * - ``core_rst_n``
      - alone, in traffic
-     - ``hbe_chan_tb test=resets`` and ``test=resets +seed=7`` (core reset alone while words stream, at one of
-       three points of the rx cycle); ``olearia_hbe_tb test=resets`` ("core_rst_n alone", in traffic, with a register read,
-       a map read and an apply during the reset)
+     - ``hbe_chan_tb test=resets`` and ``test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+5`` (core reset
+       alone while words stream, at one of three points of the rx cycle); ``olearia_hbe_tb test=resets`` ("core_rst_n
+       alone", in traffic, with a register read, a map read and an apply during the reset)
    * - ``core_rst_n``
      - access in the first cycle after it
      - ``hbe_chan_tb test=resets`` (a word offered in the first rx cycle after the release, lane enabled);
@@ -59,7 +59,7 @@ Coverage
        four-state run of both levels
    * - ``core_rst_n``
      - random start state
-     - ``hbe_chan_tb test=resets +verilator+rand+reset+2 +verilator+seed+5``; ``olearia_hbe_tb test=resets
+     - ``hbe_chan_tb test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+5``; ``olearia_hbe_tb test=resets
        +verilator+rand+reset+2 +verilator+seed+3``; four-state run of both levels (unknown start)
    * - ``core_rst_n``
      - each cycle of a FIFO transfer
@@ -124,7 +124,7 @@ Coverage
        four-state run of both levels
    * - ``rx_rst_n[i]``
      - random start state
-     - ``hbe_chan_tb test=resets +verilator+rand+reset+2 +verilator+seed+5``; ``olearia_hbe_tb test=resets
+     - ``hbe_chan_tb test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+5``; ``olearia_hbe_tb test=resets
        +verilator+rand+reset+2 +verilator+seed+3``; four-state run of both levels
    * - ``rx_rst_n[i]``
      - each cycle of a FIFO transfer

@@ -39,7 +39,7 @@ EXP_SEGMENT = 0x10
 EXP_ALTERNATIVE = 0x11
 EXP_OUTPUT = 0x12
 
-MAX_ALTERNATIVES = 16
+MAX_ALTERNATIVES = 64
 MAX_FILE_BYTES = 200_000
 
 # Timing margins of the bench, in ps. A word read by the core side this long before
@@ -52,6 +52,7 @@ RX_RELEASE_EDGES = 4
 CORE_RELEASE_EDGES = 8
 REACQUIRE_BEFORE_PS = 12_000
 REACQUIRE_AFTER_PS = 4_000
+PIPELINE_WORDS = 6
 EDGE_CLEARANCE_PS = 50
 CONFIG_DRAIN_CYCLES = 16
 
@@ -169,6 +170,20 @@ class Scenario:
         self.stim.append(line(OP_REACQUIRE, 0, 0))
         self.segment.actions.append(("reacquire", "uncertain", self.now()))
 
+    def configure_in_traffic(self, reacquire=False, **given):
+        """Changes fields with words in flight, each field switching at its own word."""
+        values = dict(self.shadow_config, **given)
+        if values["guard"] != self.shadow_config["guard"] and not reacquire and values["enable"]:
+            raise ValueError("a guard change in traffic needs a re-acquire")
+        self.stim.append(line(OP_CONFIG, 0, config_word(**values)))
+        for key, value in given.items():
+            if value != self.shadow_config[key]:
+                field = {key: value, "uncertain": True, "with_reacquire": reacquire}
+                self.segment.actions.append(("configure", field, self.now()))
+        self.shadow_config = values
+        if reacquire:
+            self.reacquire_in_traffic()
+
     def enable_in_traffic(self, enable):
         values = dict(self.shadow_config, enable=enable)
         self.stim.append(line(OP_CONFIG, 0, config_word(**values)))
@@ -263,6 +278,33 @@ class Scenario:
                 choices.append([("action_at", number, position) for position in positions])
         return fates, choices
 
+    def option_sets(self, segment, choices):
+        """Every consistent way for the uncertain events of a segment to fall."""
+        for options in itertools.product(*choices) if choices else [()]:
+            positions = {option[1]: option[2] for option in options if option[0] == "action_at"}
+            reacquire_at = {segment.actions[number][2]: position
+                            for number, position in positions.items()
+                            if segment.actions[number][0] == "reacquire"}
+            consistent = True
+            free_words = []
+            for number, position in positions.items():
+                kind, values, time = segment.actions[number]
+                if kind != "configure" or not values.get("with_reacquire"):
+                    continue
+                # Every word of the new epoch takes the new value. Of the old epoch,
+                # only the words still in the pipeline may take it.
+                epoch = reacquire_at[time]
+                if not epoch - PIPELINE_WORDS <= position <= epoch:
+                    consistent = False
+                if "guard" in values:
+                    free_words.extend(range(position, epoch))
+            if not consistent:
+                continue
+            free_words = sorted(set(free_words))
+            for size in range(len(free_words) + 1):
+                for skipped in itertools.combinations(free_words, size):
+                    yield options + (("skip_updates", frozenset(skipped)),)
+
     def action_position(self, segment, number, overrides):
         kind, values, time = segment.actions[number]
         if number in overrides:
@@ -276,11 +318,14 @@ class Scenario:
         model = copy.deepcopy(self.model)
         overrides = {}
         lost_first = set()
+        skipped = set()
         for option in options:
             if option[0] == "action_at":
                 overrides[option[1]] = option[2]
             elif option[0] == "first_word":
                 lost_first.update(option[1])
+            elif option[0] == "skip_updates":
+                skipped.update(option[1])
         schedule = {}
         for number in range(len(segment.actions)):
             schedule.setdefault(self.action_position(segment, number, overrides), []).append(number)
@@ -298,7 +343,7 @@ class Scenario:
                 continue
             if fate in ("optional", "lossy") and index in lose_optional:
                 continue
-            output = model.push_word(word)
+            output = model.push_word(word, update=index not in skipped)
             if output is not None:
                 outputs.append((output, fate, index))
         return model, outputs, model.haze_steps - haze_before
@@ -311,7 +356,8 @@ class Scenario:
         elif kind == "reacquire":
             model.reacquire()
         else:
-            settings = {key: value for key, value in values.items() if key != "uncertain"}
+            settings = {key: value for key, value in values.items()
+                        if key not in ("uncertain", "with_reacquire")}
             model.configure(**settings)
 
     @staticmethod
@@ -336,10 +382,13 @@ class Scenario:
             first = segment.actions[0][0] if segment.actions else None
             first_time = segment.actions[0][2] if segment.actions else None
             words_before = [w for w in segment.words if first_time is None or w[1] < first_time]
+            with_reacquire = (len(segment.actions) > 1 and segment.actions[1][0] == "reacquire"
+                              and segment.actions[1][2] == first_time)
             restart = first == "core_reset" or (
                 self.diverged == "reported" and not words_before
-                and (first == "reacquire" or (first == "configure" and segment.actions[0][1]["enable"]
-                                               and not self.model.enable)))
+                and (first == "reacquire" or with_reacquire
+                     or (first == "configure" and segment.actions[0][1]["enable"]
+                         and not self.model.enable)))
             if not restart:
                 raise ValueError(f"{self.name}: segment {segment.number} continues a diverged state")
         fates, choices = self.word_losses(segment)
@@ -347,7 +396,8 @@ class Scenario:
         lossy = [index for index, fate in enumerate(fates) if fate == "lossy"]
 
         alternatives = []
-        for options in itertools.product(*choices) if choices else [()]:
+        ends = set()
+        for options in self.option_sets(segment, choices):
             model, outputs, haze = self.run_alternative(segment, fates, options, set())
             entries = [(output, fate in ("optional", "tail", "lossy")) for output, fate, _ in outputs]
             finals = [model]
@@ -368,16 +418,16 @@ class Scenario:
             signatures = {self.signature(final) for final in finals}
             if len(signatures) != 1:
                 raise ValueError(f"{self.name}: segment {segment.number}: optional words change the state")
+            ends.add((signatures.pop(), tuple(model.reported)))
             key = tuple(entries)
-            if all(key != tuple(other[0]) for other in alternatives):
+            if all(key != tuple(other[0]) or haze != other[1] for other in alternatives):
                 alternatives.append((entries, haze, model))
         if len(alternatives) > MAX_ALTERNATIVES:
             raise ValueError(f"{self.name}: segment {segment.number} has {len(alternatives)} alternatives")
 
-        signatures = {self.signature(model) for _, _, model in alternatives}
-        if len(signatures) == 1:
+        if len(ends) == 1:
             self.diverged = None
-        elif len({tuple(model.reported) for _, _, model in alternatives}) == 1:
+        elif len({reported for _, reported in ends}) == 1:
             self.diverged = "reported"
         else:
             self.diverged = "all"
@@ -736,6 +786,71 @@ def run_config(scenario):
     scenario.end_segment()
 
 
+def run_config_in_traffic(scenario):
+    rng = scenario.random
+    scenario.initial_reset()
+    scenario.configure(enable=True, threshold=FULL_SCALE, guard=3, max_defect=40, rank=0)
+    haze = Haze(rng, noise=0)
+    haze.level = [1545, 1560, 1572, 1588]
+    settle_constant(scenario, haze, 40)
+    scenario.end_segment()
+
+    # Rank changed with a re-acquire 8 to 15 core cycles after the first word of an epoch.
+    # Every sample stays at the level of the last reported baseline, so a full-scale
+    # value on ch_baseline can only come from a window entry that holds no sample.
+    for words, old, new in ((5, 0, 11), (6, 0, 11), (7, 0, 11), (8, 0, 11), (9, 0, 11), (7, 11, 0)):
+        scenario.configure(rank=old, reacquire=True)
+        settle_constant(scenario, haze, words)
+        scenario.configure_in_traffic(rank=new, reacquire=True)
+        settle_constant(scenario, haze, 24)
+        scenario.end_segment()
+
+    # rank changed inside an epoch while the window fills
+    for words, old, new in ((7, 0, 11), (9, 0, 11), (11, 0, 11), (6, 11, 0), (9, 11, 0)):
+        scenario.configure(rank=old, reacquire=True)
+        settle_constant(scenario, haze, words)
+        scenario.configure_in_traffic(rank=new)
+        settle_constant(scenario, haze, 24)
+        scenario.end_segment()
+
+    # guard changed with a re-acquire, after a full window and early in an epoch
+    for words, rank, old, new in ((30, 0, 3, 1), (30, 0, 1, 5), (7, 11, 2, 0), (6, 11, 0, 4)):
+        scenario.configure(rank=rank, guard=old, reacquire=True)
+        settle_constant(scenario, haze, words)
+        scenario.configure_in_traffic(guard=new, reacquire=True)
+        settle_constant(scenario, haze, 24)
+        scenario.end_segment()
+
+
+def run_max_defect_lower(scenario):
+    rng = scenario.random
+    scenario.initial_reset()
+    scenario.configure(enable=True, threshold=100, guard=0, max_defect=200, rank=0)
+    haze = Haze(rng, level=1000, noise=12)
+
+    # M lowered below a running count of drops, with words in flight and then with none.
+    # A core reset between the trials clears R, so that each trial stands alone.
+    trials = ((100, True), (96, True), (103, True), (107, True), (110, False))
+    for number, (drops, in_traffic) in enumerate(trials):
+        if number:
+            scenario.idle(10)
+            scenario.core_reset(300)
+            scenario.idle(100)
+        haze.level = [1000] * 4
+        haze.noise = 12
+        scenario.configure(max_defect=200, reacquire=True)
+        scenario.words([haze.samples() for _ in range(60)])
+        haze.level = [3000] * 4
+        haze.noise = 0
+        scenario.words([haze.constant() for _ in range(drops)])
+        if in_traffic:
+            scenario.configure_in_traffic(max_defect=20)
+        else:
+            scenario.configure(max_defect=20, settle=2)
+        scenario.words([haze.constant() for _ in range(30)])
+        scenario.end_segment()
+
+
 RUNS = {
     "workload": run_workload,
     "guard_gap": run_guard_gap,
@@ -745,7 +860,14 @@ RUNS = {
     "resets": run_resets,
     "reset_phase": run_reset_phase,
     "config": run_config,
+    "config_in_traffic": run_config_in_traffic,
+    "max_defect_lower": run_max_defect_lower,
 }
+
+
+# Each run's seed follows its place in this list, so new runs go at the end.
+RUN_ORDER = ["config", "fifo_full", "guard_gap", "haze_step", "reset_phase", "resets", "startup",
+             "workload", "config_in_traffic", "max_defect_lower"]
 
 
 def rank_depth_from_rtl():
@@ -761,13 +883,13 @@ def main():
     parser.add_argument("--out", default="tests/cases/chan")
     parser.add_argument("--rank-depth", type=int, help="RANK_DEPTH of hbe_chan (default: from rtl/hbe_chan.sv)")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("runs", nargs="*", default=sorted(RUNS))
+    parser.add_argument("runs", nargs="*", default=RUN_ORDER)
     args = parser.parse_args()
     args.rank_depth = args.rank_depth or rank_depth_from_rtl()
     command = "python3 model/gen_chan_cases.py" + "".join(
         f" {flag}" for flag in sys.argv[1:])
     for name in args.runs:
-        number = sorted(RUNS).index(name)
+        number = RUN_ORDER.index(name)
         scenario = Scenario(name, args.rank_depth, args.seed * 1000 + number)
         RUNS[name](scenario)
         scenario.finish()

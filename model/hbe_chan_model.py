@@ -21,9 +21,20 @@ API
     chan.pixels[p]                  # PixelFilter: window values, ranks, pointer, fill
 
 A rising enable starts an epoch, as does reacquire() and core_reset(). Every
-configuration value is taken from the moment of the call. The hardware only gives
-a defined result for a change of guard or rank made together with a re-acquire or
-while the lane is disabled, so callers should do the same.
+configuration value is taken from the moment of the call, and the next word uses it
+in every step. Words in flight at a configuration change may take either value, and
+each field may switch at a different word, so a caller describes one such outcome by
+calling configure() for each field just before the word at which it switches. The
+hardware only gives a defined result for a change of guard or rank made together
+with a re-acquire or while the lane is disabled, so callers should do the same.
+
+    chan.push_word(word, update=False)   # the word makes no window update
+
+After a guard change, which of the old epoch's last window updates are made is free.
+A word makes the update that its own guard points at, even one already made, or with
+update=False none at all. A word that no guard points at gets no update. Each word
+reports R and the settled flag as the last update before its own left them, which is
+R(w-G-1) whenever the updates follow the word order.
 
 LaneFifo is the word-level drop rule of the 64-word FIFO: offer() on the receive
 side, take() on the core side, drops modulo 256 as on st_fifo_drops.
@@ -171,6 +182,8 @@ class ChannelModel:
         self.report_history = [dict() for _ in range(PIXELS)]
         self.settled_history = [dict() for _ in range(PIXELS)]
         self.run_count = [0] * PIXELS
+        self.settled = [False] * PIXELS
+        self.updated = -1
         self.start_reported = list(self.reported)
         self.epochs += 1
 
@@ -179,6 +192,8 @@ class ChannelModel:
     def raw_baseline(self, pixel, word):
         if word < 0:
             return FULL_SCALE
+        if word > self.updated:
+            return self.pixels[pixel].value_at_rank(self.effective_rank)
         return self.raw[pixel][word]
 
     def reported_baseline(self, pixel, word):
@@ -196,7 +211,7 @@ class ChannelModel:
 
     # Word processing
 
-    def push_word(self, word) -> Optional[ChannelOutput]:
+    def push_word(self, word, update=True) -> Optional[ChannelOutput]:
         if not self.enable:
             return None
         tag, samples = split_word(word)
@@ -209,16 +224,25 @@ class ChannelModel:
             limit = self.raw_baseline(pixel, number - lag - 4) + self.threshold
             self.defects[pixel][number] = samples[pixel] > limit
 
-        self.update(number - lag)
-
-        baselines = [self.reported_baseline(pixel, number - lag - 1) for pixel in range(PIXELS)]
-        settled = all(self.settled_after(pixel, number - lag - 1) for pixel in range(PIXELS))
+        baselines = list(self.reported)
+        settled = all(self.settled)
+        if update:
+            self.update(number - lag)
         self.trim(number)
         return ChannelOutput(tag, pack_baseline(baselines), settled)
 
     def update(self, number):
         if number < 0:
             return
+
+        # words that no guard pointed at
+        for skipped in range(self.updated + 1, number):
+            for index, pixel in enumerate(self.pixels):
+                self.raw[index][skipped] = pixel.value_at_rank(self.effective_rank)
+                self.settled_history[index][skipped] = self.settled[index]
+                self.report_history[index][skipped] = self.reported[index]
+        self.updated = max(self.updated, number)
+
         lag = self.guard
         rank = self.effective_rank
         haze_step = False
@@ -227,7 +251,7 @@ class ChannelModel:
                           for other in range(number - lag, number + lag + 1))
             if dropped:
                 self.run_count[index] += 1
-                if self.run_count[index] == self.max_defect + 1:
+                if self.run_count[index] >= self.max_defect + 1:
                     pixel.load_full_scale()
                     self.run_count[index] = 0
                     haze_step = True
@@ -239,10 +263,10 @@ class ChannelModel:
             settled = pixel.fill >= rank + 1
             self.raw[index][number] = raw
             self.settled_history[index][number] = settled
-            previous = self.reported_baseline(index, number - 1)
-            self.report_history[index][number] = raw if settled else previous
+            self.settled[index] = settled
             if settled:
                 self.reported[index] = raw
+            self.report_history[index][number] = self.reported[index]
         if haze_step:
             self.haze_steps += 1
             self.haze_step_words.append((self.epochs, number))

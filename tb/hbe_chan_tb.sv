@@ -6,7 +6,7 @@ module hbe_chan_tb;
   localparam int STIM_LINES = 8192;
   localparam int EXPECT_LINES = 8192;
   localparam int MAX_SEGMENTS = 64;
-  localparam int MAX_ALTERNATIVES = 16;
+  localparam int MAX_ALTERNATIVES = 64;
   localparam int ALTERNATIVE_LINES = MAX_SEGMENTS * MAX_ALTERNATIVES;
   localparam real RX_PERIOD_NS = 1.6;
   localparam int RESET_QUIET_CYCLES = 40;
