@@ -56,6 +56,8 @@ module hbe_chan #(
   logic [7:0]                    config_max_defect;
   logic [4:0]                    config_rank;
   logic [4:0]                    rank_select;
+  logic [4:0]                    guard_rank;
+  logic [4:0]                    window_rank;
 
   logic                          capture_valid;
   logic [63:0]                   capture_data;
@@ -156,9 +158,14 @@ module hbe_chan #(
     config_rank       <= cfg_rank;
   end
 
-  // The clamped rank is registered once more because it fans out to every window entry.
+  // Clamped rank. The defect gate's settled test reads rank_select in a word's compare stage,
+  // and the filters select with the copy two cycles later, when the same word reaches the window
+  // stage. A word settled under one rank must never select under another, or a rank change
+  // reports a full-scale entry.
   always_ff @(posedge core_clock) begin
     rank_select <= (config_rank > 5'(RANK_DEPTH - 1)) ? 5'(RANK_DEPTH - 1) : config_rank;
+    guard_rank  <= rank_select;
+    window_rank <= guard_rank;
   end
 
   // Receive lane and FIFO
@@ -227,7 +234,7 @@ module hbe_chan #(
       .clear       (filter_clear[p]),
       .update      (guard_keep[p]),
       .sample      (insert_sample[p*GROUPS*14 +: GROUPS*14]),
-      .rank_select (rank_select),
+      .rank_select (window_rank),
       .baseline    (window_baseline[14*p +: 14])
     );
   end

@@ -48,6 +48,7 @@ module hbe_defect_gate #(
   logic [3:0]             unpack_number;
   logic [1:0]             unpack_slot;
   logic                   unpack_ready;
+  logic [2:0]             unpack_guard;
   logic [7:0]             unpack_tag;
   logic [3:0][13:0]       unpack_sample;
   logic [3:0][14:0]       unpack_margin;
@@ -59,6 +60,7 @@ module hbe_defect_gate #(
   logic                   compare_valid;
   logic                   compare_first;
   logic [3:0]             compare_number;
+  logic [2:0]             compare_guard;
   logic [7:0]             compare_tag;
   logic [3:0][13:0]       compare_sample;
   logic [3:0]             compare_defect;
@@ -129,11 +131,14 @@ module hbe_defect_gate #(
     end
   end
 
+  // Each word takes G once, here, and carries it to the compare stage, so that its history slot
+  // and its update never use two values of G across a change.
   always_ff @(posedge clk) begin
     unpack_first  <= word_number == 4'd0;
     unpack_number <= word_number;
     unpack_slot   <= word_number[1:0] - config_guard[1:0];
     unpack_ready  <= word_number >= {1'b0, config_guard} + 4'd4;
+    unpack_guard  <= config_guard;
     unpack_tag    <= read_data[63:56];
     unpack_margin <= margin;
     for (int p = 0; p < 4; p++) begin
@@ -167,6 +172,7 @@ module hbe_defect_gate #(
   always_ff @(posedge clk) begin
     compare_first  <= unpack_first;
     compare_number <= unpack_number;
+    compare_guard  <= unpack_guard;
     compare_tag    <= unpack_tag;
     compare_sample <= unpack_sample;
     compare_defect <= defect;
@@ -185,14 +191,14 @@ module hbe_defect_gate #(
   // Samples of words w-G
   assign recent_sample[0]   = compare_sample;
   assign recent_sample[7:1] = sample_line;
-  assign delayed_sample     = recent_sample[config_guard];
+  assign delayed_sample     = recent_sample[compare_guard];
 
   always_ff @(posedge guard_clk) begin
     sample_line <= {sample_line[5:0], compare_sample};
   end
 
   // Keep decision, run and fill counts
-  assign has_update = compare_number >= {1'b0, config_guard};
+  assign has_update = compare_number >= {1'b0, compare_guard};
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -200,11 +206,13 @@ module hbe_defect_gate #(
       run_prior[p]       = compare_first ? 8'd0 : run_count[p];
       fill_prior[p]      = compare_first ? 5'd0 : fill_count[p];
 
+      // M can be lowered below a running count without a re-acquire, so every drop with a run
+      // count of M or more is a haze step. The run count then never passes 255.
       keep[p] = !compare_defect[p] && (countdown_prior[p] == 4'd0);
-      step[p] = !keep[p] && (run_prior[p] == config_max_defect);
+      step[p] = !keep[p] && (run_prior[p] >= config_max_defect);
 
       if (compare_defect[p]) begin
-        countdown_next[p] = {config_guard, 1'b0};
+        countdown_next[p] = {compare_guard, 1'b0};
       end else if (countdown_prior[p] != 4'd0) begin
         countdown_next[p] = countdown_prior[p] - 4'd1;
       end else begin
@@ -278,7 +286,7 @@ module hbe_defect_gate #(
 
   always_ff @(posedge clk) begin
     guard_first   <= compare_first;
-    guard_slot    <= compare_number[1:0] - config_guard[1:0];
+    guard_slot    <= compare_number[1:0] - compare_guard[1:0];
     guard_tag     <= compare_tag;
     guard_settled <= settled_next;
   end
