@@ -3,7 +3,8 @@
 // and a sequence bit that is the complement of the core's last answer. The core side
 // returns its state as a 2-bit Gray code (sequence and busy), so hclk sees each step
 // on its own, and it opens a request only while the core is idle. Status words cross
-// continuously by a toggle handshake.
+// continuously by a toggle handshake, which the hclk side acknowledges in every state so
+// that neither reset can leave the two sides out of step.
 module hbe_config_cdc #(
   parameter int                        CONFIG_WIDTH = 351,
   parameter logic [CONFIG_WIDTH-1:0]   CONFIG_RESET = '0,
@@ -148,28 +149,38 @@ module hbe_config_cdc #(
   assign channel_busy    = want;
 
   // hclk side: status return
+  // The toggle synchronizer, the acknowledge and clear_busy are not reset by hresetn. The
+  // core side then keeps taking fresh copies through that reset instead of holding one for
+  // the release, and clear_busy is valid in the first cycle after it.
   logic status_toggle_seen;
+  logic status_arrived;
 
   hbe_sync u_status_toggle_sync (
     .clk      (hclk),
-    .rst_n    (hclk_rst_n),
+    .rst_n    (1'b1),
     .async_in (status_toggle),
     .sync_out (status_toggle_seen)
   );
 
   always_ff @(posedge hclk) begin
-    if (!hclk_rst_n) begin
-      status_ack  <= 1'b0;
+    status_ack <= status_toggle_seen;
+  end
+
+  assign status_arrived = status_toggle_seen != status_ack;
+
+  // Copies that arrive while either side is in reset are dropped, so the registers read
+  // their reset values then.
+  always_ff @(posedge hclk) begin
+    if (!hclk_rst_n || core_in_reset) begin
       status_data <= '0;
-    end else if (status_toggle_seen != status_ack) begin
-      status_ack  <= status_toggle_seen;
+    end else if (status_arrived) begin
       status_data <= status_hold;
     end
   end
 
   hbe_sync u_clear_busy_sync (
     .clk      (hclk),
-    .rst_n    (hclk_rst_n),
+    .rst_n    (1'b1),
     .async_in (clear_busy),
     .sync_out (clear_busy_hclk)
   );
@@ -246,22 +257,33 @@ module hbe_config_cdc #(
   end
 
   // Core side: status return
+  // The acknowledge synchronizer is not reset, so that the first send after a core reset
+  // compares the toggle with the acknowledge that the hclk side really holds.
   logic status_ack_seen;
+  logic status_send;
 
   hbe_sync u_status_ack_sync (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (1'b1),
     .async_in (status_ack),
     .sync_out (status_ack_seen)
   );
 
+  assign status_send = core_rst_n && status_ack_seen == status_toggle;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       status_toggle <= 1'b0;
-      status_hold   <= '0;
-    end else if (status_ack_seen == status_toggle) begin
+    end else if (status_send) begin
       status_toggle <= ~status_toggle;
-      status_hold   <= status_live;
+    end
+  end
+
+  // The copy has no reset and changes only with a send, so that a core reset never
+  // changes it while the hclk side may be sampling it.
+  always_ff @(posedge core_clk) begin
+    if (status_send) begin
+      status_hold <= status_live;
     end
   end
 
