@@ -28,6 +28,8 @@ KEY_POSITIONS = 0x40000002
 KEY_ROWS = 0x40000003
 KEY_LOOSE_FROM = 0x40000004
 KEY_SCRATCH = 0x40000005
+KEY_BURSTS_FROM = 0x40000006
+KEY_BURSTS_TO = 0x40000007
 KEY_SEGMENT_WRITE = 0x20000000
 END = 0xFFFFFFFF
 
@@ -108,7 +110,7 @@ class Stimulus:
 
 # Stimuli
 
-HAZE_ROWS = 3600
+HAZE_ROWS = 4800
 
 
 def haze_stimulus(rng):
@@ -156,6 +158,9 @@ def flat_stimulus(name, rng, segments):
     return stim
 
 
+STATUS_RESETS = 60
+
+
 def resets_stimulus(rng):
     return flat_stimulus("resets", rng, [
         (600, 0, 0),                          # each rx_rst_n alone
@@ -163,6 +168,10 @@ def resets_stimulus(rng):
         (300, 0, 0),                          # core_rst_n alone
         (300, all_lanes(CORE_RESET), 0),      # all resets together
         (300, all_lanes(CORE_RESET), 0),      # after recovery
+        (3200, 0, 0),                         # hresetn pulses with SET_COUNT reads
+        (64, 0, 0),                           # core_rst_n with status reads, at random phases
+    ] + [(64, all_lanes(CORE_RESET), 0)] * (STATUS_RESETS - 1) + [
+        (200, all_lanes(CORE_RESET), 0),      # after the last of them
     ])
 
 
@@ -358,11 +367,29 @@ def drain_conflict_cells(rng, pool, pairs, rounds):
 DRAIN_CONFLICT_PAIRS = [(1, 0), (3, 6), (7, 2), (5, 4)]
 
 
-def merge_positions(rng, exact, turns, drain, striding):
-    """Hazard patterns, the pending-write order, pending writes that drain as M4 moves in, and
-    four words of macro 7 in turn, served at the full rate, then drain sets of one word in
-    macro 0 that empty the queue. Five and six words of macro 7 in turn and a sector stride of
-    7 follow, each for turns or striding sets, and these may be served slower."""
+def interleaved_cells(rng, pool, count):
+    """The four words of one macro in turn, each update of them followed by one of another
+    macro, the other macros taken in turn with one word each. Every update needs a write, and
+    no macro sees a fifth word."""
+    macro = rng.randrange(8)
+    words = rng.sample(pool[macro], 4)
+    others = [(macro + step) % 8 for step in range(1, 8)]
+    other_words = {other: rng.choice(pool[other]) for other in others}
+    cells = []
+    for number in range(count // 2):
+        other = others[number % len(others)]
+        cells.append(Cell(macro, words[number % 4], rng.randrange(2)))
+        cells.append(Cell(other, other_words[other], rng.randrange(2)))
+    return cells
+
+
+def merge_positions(rng, exact, turns, interleaved, drain, striding):
+    """Hazard patterns, the pending-write order, pending writes that drain as M4 moves in,
+    four words of macro 7 in turn, and four words of one macro in turn among the other macros,
+    which the bench offers in bursts of one set per core cycle, all served at the full rate,
+    then drain sets of one word in macro 0 that empty the queue. Five and six words of macro 7
+    in turn and a sector stride of 7 follow, each for turns or striding sets, and these may be
+    served slower."""
     # four words per macro, so that no macro sees a fifth word in the full-rate group
     pool = word_pool(rng, 4)
 
@@ -385,10 +412,7 @@ def merge_positions(rng, exact, turns, drain, striding):
     cells += [Cell(7, pool[7][number % 4], rng.randrange(2)) for number in range(turns)]
     cells += [Cell(0, pool[0][0], 0)] * drain
     full_rate = len(cells)
-    for macro in range(8):
-        words = {cell.address for cell in cells + block if cell.macro == macro}
-        if len(words) > 4:
-            sys.exit(f"merge: macro {macro} sees {len(words)} words in the full-rate group")
+    full_rate_cells = cells + block
 
     # the stride words sit in zone pair 5, so the rotations keep off those addresses
     spare = [address for address in range(256) if address not in pool[7] and (address & 7) != 5]
@@ -400,7 +424,17 @@ def merge_positions(rng, exact, turns, drain, striding):
     cells += [stride[number % 8] for number in range(striding)]
     positions = positions_for(rng, cells)
     positions[exact:exact] = positions_for(directed, block)
-    return positions, full_rate + len(block)
+
+    # The burst block is drawn last, so that the other positions keep their values
+    spread = random.Random(directed.randrange(1 << 30))
+    bursts = interleaved_cells(spread, pool, interleaved)
+    for macro in range(8):
+        words = {cell.address for cell in full_rate_cells + bursts if cell.macro == macro}
+        if len(words) > 4:
+            sys.exit(f"merge: macro {macro} sees {len(words)} words in the full-rate group")
+    bursts_from = exact + len(block) + turns
+    positions[bursts_from:bursts_from] = positions_for(spread, bursts)
+    return positions, full_rate + len(block) + len(bursts), (bursts_from, bursts_from + len(bursts))
 
 
 def weighted_positions(rng, count, choices):
@@ -474,11 +508,11 @@ def run_configs(rng, stimuli, haze_steps):
     run("workload", "haze", 2500, 0, workload_positions(rng, 2500))
     run("align", "align", len(stimuli["align"].words), 0,
         positions_for(rng, [random_cell(rng) for _ in range(256)]))
-    positions, full_rate = merge_positions(rng, 1200, 450, 60, 390)
+    positions, full_rate, bursts = merge_positions(rng, 1200, 450, 1000, 60, 390)
     if len(positions) > len(stimuli["haze"].words):
         sys.exit(f"merge: {len(positions)} positions, but the haze stimulus has {len(stimuli['haze'].words)} rows")
     run("merge", "haze", len(positions), 0, positions,
-        extra=[(KEY_LOOSE_FROM, full_rate)])
+        extra=[(KEY_LOOSE_FROM, full_rate), (KEY_BURSTS_FROM, bursts[0]), (KEY_BURSTS_TO, bursts[1])])
     run("map_clear", "haze", 1400, 0, map_clear_positions(rng, 1400, scratch),
         extra=[(KEY_SCRATCH, (scratch.macro << 9) | (scratch.address << 1) | scratch.half)])
     cell = Cell(5, 0x21, 0)

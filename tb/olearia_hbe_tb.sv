@@ -4,11 +4,12 @@
 module olearia_hbe_tb;
 
   localparam int LANES = 4;
-  localparam int MAX_ROWS = 8192;
+  localparam int MAX_ROWS = 12288;
   localparam int MAX_POSITIONS = 8192;
   localparam int MAX_CONFIG = 512;
   localparam int CELLS = 4096;
   localparam int MAX_LOG = 4096;
+  localparam int SET_LOG = 4096;
   localparam real RX_PERIOD = 1.6;
   localparam real HCLK_PERIOD = 4.0;
   localparam real SKEW_MARGIN = 0.1;
@@ -48,6 +49,8 @@ module olearia_hbe_tb;
   localparam logic [31:0] KEY_ROWS = 32'h4000_0003;
   localparam logic [31:0] KEY_LOOSE_FROM = 32'h4000_0004;
   localparam logic [31:0] KEY_SCRATCH = 32'h4000_0005;
+  localparam logic [31:0] KEY_BURSTS_FROM = 32'h4000_0006;
+  localparam logic [31:0] KEY_BURSTS_TO = 32'h4000_0007;
   localparam logic [31:0] KEY_SEGMENT_WRITE = 32'h2000_0000;
 
   localparam real RX_RESET_NS = 64.0;
@@ -129,6 +132,8 @@ module olearia_hbe_tb;
   int           run_rows;
   int           position_count;
   int           loose_from;
+  int           bursts_from;
+  int           bursts_to;
   logic [11:0]  scratch_cell;
   logic [3:0]   expect_haze_steps;
 
@@ -586,6 +591,7 @@ module olearia_hbe_tb;
   longint      reached [LANES];
   longint      set_number;
   longint      sets_counted;
+  real         set_time [SET_LOG];
   bit          segment_lossy;
   bit          segment_void;
   bit          segment_fifo_lossy;
@@ -696,6 +702,7 @@ module olearia_hbe_tb;
     if ($realtime - core_period / 2.0 - newest > latency_max)
       latency_max = $realtime - core_period / 2.0 - newest;
     map_offer(settled, data, map_cell);
+    set_time[set_number % SET_LOG] = $realtime;
     set_number++;
     sets_counted++;
     last_tag = tag;
@@ -712,6 +719,29 @@ module olearia_hbe_tb;
     enc_angle = position[35:18];
     enc_radius = position[17:0];
   endfunction
+
+  // SET_COUNT as the bench had it at a past time
+  function automatic longint sets_counted_at(real when);
+    longint count;
+    count = sets_counted;
+    for (longint number = set_number - 1; count > 0 && number >= 0 && number > set_number - SET_LOG; number--) begin
+      if (set_time[number % SET_LOG] <= when)
+        break;
+      count--;
+    end
+    return count;
+  endfunction
+
+  // Runs of sets in consecutive core cycles
+  int burst_run = 0;
+  int burst_longest = 0;
+
+  always @(negedge core_clk)
+    if (monitor_on) begin
+      burst_run = bl_valid ? burst_run + 1 : 0;
+      if (burst_run > burst_longest)
+        burst_longest = burst_run;
+    end
 
   // core_clk edges since core_rst_n fell
   int core_reset_edges = 0;
@@ -1348,6 +1378,8 @@ module olearia_hbe_tb;
     run_rows = stim_rows;
     position_count = 0;
     loose_from = MAX_POSITIONS;
+    bursts_from = MAX_POSITIONS;
+    bursts_to = MAX_POSITIONS;
     scratch_cell = '1;
     expect_haze_steps = 0;
     run_ctrl = CTRL_MAP_ENABLE;
@@ -1360,6 +1392,8 @@ module olearia_hbe_tb;
         KEY_ROWS: run_rows = int'(config_list[index + 1]);
         KEY_LOOSE_FROM: loose_from = int'(config_list[index + 1]);
         KEY_SCRATCH: scratch_cell = config_list[index + 1][11:0];
+        KEY_BURSTS_FROM: bursts_from = int'(config_list[index + 1]);
+        KEY_BURSTS_TO: bursts_to = int'(config_list[index + 1]);
         32'(CTRL): run_ctrl = config_list[index + 1];
         default: ;
       endcase
@@ -1632,6 +1666,7 @@ module olearia_hbe_tb;
     setup();
     bring_up();
     begin_segment(0);
+    map_bursts();
     while (set_number < loose_from)
       #20;
     reg_read(MAP_DROPS, drops);
@@ -1642,6 +1677,43 @@ module olearia_hbe_tb;
     check_counters();
     $display("%0d sets lost at the queue over the slower patterns", queue_drops - drops[15:0]);
     check_touched(CELLS, 16);
+  endtask
+
+  // Over the burst block of the positions, core_clk stops for 50 rx cycles at a time. The
+  // lanes' FIFOs then empty at one word per core cycle, so the map gets one update in every
+  // cycle while four words of one macro take turns with the other macros. A stop and the
+  // 160 cycles after it take about 145 sets, which must all fall in the block.
+  task automatic map_bursts();
+    logic [31:0] data;
+    int bursts;
+    int made;
+    while (set_number < bursts_from)
+      #5;
+    bursts = 0;
+    made = 0;
+    while (set_number + 160 < bursts_to) begin
+      core_stopped = 1;
+      #(50 * RX_PERIOD);
+      burst_longest = 0;
+      core_stopped = 0;
+      core_cycles(160);
+      bursts++;
+      if (burst_longest >= 40)
+        made++;
+      $display("burst %0d: %0d sets in consecutive core cycles", bursts, burst_longest);
+    end
+    if (made < 5)
+      fail($sformatf("only %0d of %0d core_clk stops gave 40 or more sets in consecutive cycles", made, bursts));
+    while (set_number < bursts_to + 20)
+      #5;
+    core_cycles(40);
+    reg_read(MAP_DROPS, data);
+    if (data[15:0] != 0)
+      fail($sformatf("MAP_DROPS.queue %0d after %0d bursts of four words of one macro in turn among the other macros",
+                     data[15:0], bursts));
+    reg_read(STATUS, data);
+    if (data[STATUS_QUEUE_OVERFLOW])
+      fail("STATUS.queue_overflow set by bursts of four words of one macro in turn among the other macros");
   endtask
 
   task automatic run_map_clear();
@@ -1763,7 +1835,8 @@ module olearia_hbe_tb;
     check_touched(64, 8);
   endtask
 
-  // Each reset alone in mid-traffic at its minimum length, then all together
+  // Each reset alone in mid-traffic at its minimum length, then all together, then the status
+  // registers around hresetn and core_rst_n
   task automatic run_resets();
     logic [31:0] data;
     load_run("resets", "resets");
@@ -1858,6 +1931,167 @@ module olearia_hbe_tb;
     play_segment();
     check_counters();
     check_touched(64, 8);
+
+    // hresetn in traffic, with SET_COUNT read from each of the first 16 hclk cycles after it
+    begin_segment(segment_last);
+    while (lane_row[0] < segment_first + 40)
+      #20;
+    for (int offset = 0; offset < 16; offset++) begin
+      hclk_cycles($urandom_range(12, 1));
+      #1.0;
+      hreset_begin();
+      hreset_end();
+      set_count_after_hreset(offset);
+    end
+    if (lanes_done())
+      fail("the traffic ended before the last hresetn pulse with SET_COUNT reads");
+    end_segment();
+    check_counters();
+    program_config(shadow_mask, 0);
+
+    // hresetn while a map clear runs
+    for (int offset = 0; offset <= 5; offset++) begin
+      clear_busy_after_hreset(offset);
+      program_config(shadow_mask, 0);
+    end
+
+    // core_rst_n at random phases in traffic, with the status registers read during it. Every
+    // segment but the last takes one reset, and the next segment recovers from it.
+    for (int reset = 0; segment_end(segment_last) < run_rows; reset++) begin
+      int rows;
+      real phase;
+      rows = 20 + $urandom_range(24, 0);
+      phase = $urandom_range(4000, 0) / 1000.0;
+      begin_segment(segment_last);
+      while (lane_row[0] < segment_first + rows)
+        #5;
+      #(phase);
+      core_reset_begin();
+      status_reads_in_core_reset(reset);
+      #(core_reset_time + CORE_RESET_NS - $realtime);
+      core_reset_end();
+      end_segment();
+    end
+    play_segment();
+    check_counters();
+    check_touched(64, 8);
+  endtask
+
+  // Starts offset hclk cycles after hresetn rose and reads SET_COUNT every other cycle until
+  // 24 cycles after it. A read gives the reset value until the first copy has arrived, and
+  // from then on a count that the bench had within the last 20 hclk cycles.
+  task automatic set_count_after_hreset(int offset);
+    real released;
+    real ended;
+    int cycle;
+    longint oldest;
+    longint newest;
+    bit copied;
+    bit reset_value;
+    released = hreset_time + HRESET_NS;
+    copied = 0;
+    #0.3;
+    repeat (offset) begin
+      @(posedge hclk);
+      #0.3;
+    end
+    while ($realtime < released + 24 * HCLK_PERIOD) begin
+      cycle = $rtoi(($realtime - released + 1.0) / HCLK_PERIOD);
+      ahb_transfer(0, SET_COUNT, 0, 3'b010, 1);
+      ended = $realtime - 0.3;
+      if (ahb_error || ahb_aborted) begin
+        fail($sformatf("SET_COUNT read %0d hclk cycles after hresetn rose: ERROR", cycle));
+        return;
+      end
+      oldest = sets_counted_at(ended - 20 * HCLK_PERIOD);
+      newest = sets_counted;
+      reset_value = ahb_data == 0 && !copied && ended < released + 20 * HCLK_PERIOD;
+      if (!reset_value && (ahb_data < 32'(oldest) || ahb_data > 32'(newest)))
+        fail($sformatf("SET_COUNT read %0d hclk cycles after hresetn rose: %0d, but the count was %0d to %0d over the last 20 hclk cycles",
+                       cycle, ahb_data, oldest, newest));
+      if (ahb_data != 0)
+        copied = 1;
+    end
+  endtask
+
+  // An apply with a map clear, hresetn from 4 hclk cycles after it has completed, and a STATUS
+  // read offset cycles after the release. A later read that still sees clear_busy shows that
+  // the clear ran at the first one.
+  task automatic clear_busy_after_hreset(int offset);
+    logic [31:0] status;
+    logic [31:0] later;
+    bit done;
+    bit still_busy;
+    reg_write(CTRL, hclk_reg[CTRL/4] | CTRL_MAP_CLEAR);
+    reg_write(APPLY, 1);
+    wait_apply(done);
+    if (!done)
+      return;
+    scoreboard_clear();
+    hclk_cycles(4);
+    #1.0;
+    hreset_begin();
+    hreset_end();
+    #0.3;
+    repeat (offset) begin
+      @(posedge hclk);
+      #0.3;
+    end
+    ahb_transfer(0, STATUS, 0, 3'b010, 1);
+    status = ahb_data;
+    if (ahb_error || ahb_aborted) begin
+      fail($sformatf("STATUS read %0d hclk cycles after hresetn rose: ERROR", offset));
+      return;
+    end
+    still_busy = 0;
+    for (int poll = 0; poll < 200; poll++) begin
+      reg_read(STATUS, later);
+      if (!later[STATUS_CLEAR_BUSY])
+        break;
+      still_busy = 1;
+    end
+    if (later[STATUS_CLEAR_BUSY])
+      fail("map clear does not end after hresetn");
+    if (!status[STATUS_CLEAR_BUSY] && still_busy)
+      fail($sformatf("STATUS.clear_busy reads 0 %0d hclk cycles after hresetn rose, while the map clear runs (STATUS %08x)",
+                     offset, status));
+    if (!status[STATUS_CLEAR_BUSY] && !still_busy)
+      fail($sformatf("the map clear ended before the STATUS read %0d hclk cycles after hresetn rose, so clear_busy went unchecked",
+                     offset));
+  endtask
+
+  // Reads the status registers in turn, back to back from the one given, until the reset
+  // ends. From 20 hclk cycles after the reset has acted, each must read its reset value.
+  task automatic status_reads_in_core_reset(int first);
+    logic [16:0] address;
+    logic [31:0] expected;
+    logic [31:0] data;
+    real judged_from;
+    real sampled;
+    judged_from = core_reset_time + RESET_EDGES * core_period + 20 * HCLK_PERIOD;
+    for (int read = first; $realtime + 3 * HCLK_PERIOD < core_reset_time + CORE_RESET_NS; read++) begin
+      expected = 0;
+      case (read % 6)
+        0: address = SET_COUNT;
+        1: address = MAP_UPDATES;
+        2: begin
+          address = STATUS;
+          expected[STATUS_CORE_IN_RESET] = 1;
+        end
+        3: address = ALIGN_DROPS;
+        4: address = MAP_DROPS;
+        default: begin
+          address = FIFO_DROPS;
+          expected = {fifo_lost[3][7:0], fifo_lost[2][7:0], fifo_lost[1][7:0], fifo_lost[0][7:0]};
+        end
+      endcase
+      ahb_transfer(0, address, 0, 3'b010, read != first, REGISTER_READ);
+      data = ahb_data;
+      sampled = $realtime - 0.3 - HCLK_PERIOD / 2.0;
+      if (sampled >= judged_from && data != expected)
+        fail($sformatf("read %05x %0.0f hclk cycles into core_rst_n: %08x, expected %08x", address,
+                       (sampled - core_reset_time) / HCLK_PERIOD, data, expected));
+    end
   endtask
 
   // While the core is in reset, accesses that need it get ERROR at once and registers answer
