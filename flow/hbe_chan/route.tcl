@@ -97,7 +97,9 @@ if {$::env(HBE_STEP) eq "global"} {
   global_route
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(CHAN_SHIFT_HOLD_MARGIN) -max_buffer_percent 5
+  # The SI paths take about 1,350 buffers at this margin, 5% of the partition's cells, so the cap
+  # is that of the other hold passes.
+  repair_timing -hold -hold_margin $::env(CHAN_SHIFT_HOLD_MARGIN) -max_buffer_percent 20
   detailed_placement
   global_route -end_incremental
   global_connect
