@@ -203,23 +203,30 @@ Pending write and stall
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each macro is single-ported, so a read by M1 and a write by M4 to the same macro in one cycle conflict. The read
-wins, and the write moves into one shared pending-write register. It is written back in the next cycle in which its
-macro is not read, and M1 searches it like a pipeline stage. When a second conflict comes while the register is still
-full, M1 stalls for one cycle, which frees the macro port for a write. A pending write is cancelled when a newer value
-of its word reaches M4, so an old value cannot overwrite a newer one. A map clear invalidates the queue, M1 to M4
-and the pending write together.
+wins, and the write moves into one shared pending-write register, which M1 searches like a pipeline stage. Every
+macro has its own address, so M4 and the pending register can write two different macros in the same cycle. The
+pending word is written in the first cycle in which M4 does not write its macro and M1 does not read it. When M1
+reads M4's macro while the register still holds a word of that same macro, M1 stalls for one cycle, which frees the
+port for M4's write. A pending write is cancelled when a newer value of its word reaches M4, so an old value cannot
+overwrite a newer one. A map clear invalidates the queue, M1 to M4 and the pending write together.
 
-Only one write reaches the macros in a cycle, either M4's or the pending one, and which of the two it is depends
-on M1's read. Each macro therefore takes its write data from registered state alone: M4's data when M4 holds a
-word of that macro, the pending data otherwise, and zero during a clear. This is right whenever the macro is
-written, because a macro that M1 reads takes no write in that cycle, so M4's word moves to the pending register
-only when M1 reads M4's own macro. M1's compare then reaches only the enables and addresses (64 address and 16
-enable pins) and not the 2,048 data pins. The cost is a 256-bit AND-OR beside each macro. The east channel's
-SRAMs (4 to 7) take the pending data from a copy of the pending register that loads only their words, so that only
-M4's data crosses the SRAM columns, as the one shared bus did before. With both buses crossing, global routing
-overflowed on M6 over SRAMs 2 and 3 (2,058 of 2,810 overflowing edges after five rip-up passes, run T12). Release
-1.0 still had one shared data bus chosen by ``m4_write``, which missed setup by 21.9 ps at SS (run T10, design
-reviews DR-23 and DR-24).
+As an example, take words w0 to w3 of macro 3 taking turns with words of other macros, one update per cycle. Each
+word of macro 3 reaches M4 in a cycle in which M1 reads another word of macro 3, so it moves to the pending register.
+In the next cycle M1 and M4 work on other macros, and the pending word is written to macro 3 beside M4's write.
+Macro 3 sees one access per cycle and M1 never stalls.
+
+Each macro takes its write data and write address from registered state alone: M4's word when M4 holds a word of
+that macro, the pending word otherwise, and zero data during a clear. This is right whenever the macro is written,
+because the pending write never takes a macro that M4 holds a word of. A one-hot register of M4's macro
+(``m4_target``) makes these selects, so they need no decode. The pending word's macro is decoded from the pending
+register instead, because flops of its own would load ``m4_to_pending``, the pending data's load enable, which is on
+the critical path. M1's compare reaches only the read selects and through them the enables and addresses (64
+address and 16 enable pins), and not the 2,048 data pins. The cost is a 256-bit AND-OR and an 8-bit address mux
+beside each macro. The east channel's SRAMs (4 to 7) take the pending data from a copy of the pending register that
+loads only their words, so that only M4's data crosses the SRAM columns, as the one shared bus did before. With both
+buses crossing, global routing overflowed on M6 over SRAMs 2 and 3 (2,058 of 2,810 overflowing edges after five
+rip-up passes, run T12). Release 1.0 still had one shared data bus chosen through M1's compare, which missed setup
+by 21.9 ps at SS (run T10, design reviews DR-23 and DR-24).
 
 Sector interleave
 ~~~~~~~~~~~~~~~~~
@@ -269,10 +276,12 @@ No-loss condition and queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the in-flight search and the pending write, a spiral and any pattern of up to four words taking turns in one
-macro run at one update per core cycle, because every such word is still in M2, M3, M4 or the pending write when it
-comes round again and is forwarded without a read. Five or more different words in turn in one macro (a stride of 7
-within one zone pair visits eight, for example) need a read and a write per update on one port, and run at down to
-0.5 per cycle. The top testbench's merge run measures both sides of this line.
+macro run at one update per core cycle. Words that follow one another closely are still in M2, M3, M4 or the pending
+write when they come round again and are forwarded without a read. Words of one macro that alternate with words of
+other macros are read and written again, but that macro then takes one read and one write in every two cycles, and
+the pending write drains beside M4's write to another macro. Five or more different words in turn in one macro
+(a stride of 7 within one zone pair visits eight, for example) need a read and a write per update on one port, and
+run at down to 0.5 per cycle. The top testbench's merge run measures both sides of this line.
 
 Sets arrive at most at 625/1060 = 0.59 per core cycle. In the slow case the 16-entry queue therefore grows by
 0.59 - 0.50 = 0.09 entries per cycle and is full after about 16 / 0.09 = 180 cycles, in which about 105 sets arrive.

@@ -222,7 +222,6 @@ module hbe_map (
   logic read_now;
   logic m1_advance;
   logic m4_to_pending;
-  logic m4_write;
   logic pending_write;
   logic pending_cancel;
   logic run_ends;
@@ -239,11 +238,11 @@ module hbe_map (
   assign read_now    = read_needed && !stall;
   assign m1_advance  = m1_valid && !stall;
 
-  // Only one write reaches the macros per cycle, so the pending write drains in cycles
-  // without an M4 write and only while M1 is not reading its macro.
+  // Every macro has its own write address, so the pending write drains in any cycle in
+  // which M4 does not target its macro and M1 does not read it.
   assign m4_to_pending = conflict && !stall;
-  assign m4_write      = m4_valid && !m4_to_pending;
-  assign pending_write = pending_valid && !m4_write
+  assign pending_write = pending_valid
+                       && !(m4_valid && m4_word[10:8] == pending_word[10:8])
                        && !(read_now && pending_word[10:8] == m1_word[10:8]);
 
   assign run_ends       = m3_valid && !m3_merge && run_valid;
@@ -496,6 +495,17 @@ module hbe_map (
     end
   end
 
+  // One-hot macro of M4's word, zero while M4 is empty
+  logic [7:0] m4_target;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_start) begin
+      m4_target <= 8'd0;
+    end else begin
+      m4_target <= {8{run_ends}} & (8'd1 << run_word[10:8]);
+    end
+  end
+
   // A newer value of the pending word on its way into M4 cancels the pending write, which
   // would otherwise overwrite it later.
   always_ff @(posedge clk) begin
@@ -515,6 +525,13 @@ module hbe_map (
     end
   end
 
+  // The pending macro is decoded from the pending register rather than held in flops of its
+  // own, because those flops would load m4_to_pending, the pending data's load enable, which
+  // is on the critical path. The decode settles long before M1's read select.
+  logic [7:0] pending_target;
+
+  assign pending_target = {8{pending_valid}} & (8'd1 << pending_word[10:8]);
+
   // The east pin channel's macros (4 to 7) take the pending data from a copy of their own, which
   // loads only words of those macros, so that M4's data alone crosses the SRAM columns. Whenever
   // the pending word belongs to one of them, the copy holds its data.
@@ -531,6 +548,7 @@ module hbe_map (
     if (pending_valid && pending_word[10]) begin
       assert (pending_east_data == pending_data);
     end
+    assert (m4_target == ({8{m4_valid}} & (8'd1 << m4_word[10:8])));
   end
 `endif
 
@@ -551,34 +569,30 @@ module hbe_map (
   end
 
   // Macro ports
-  logic [7:0] write_address;
-
-  assign write_address = m4_write ? m4_word[7:0] : pending_word[7:0];
-
+  // M4 writes its macro unless M1 reads it, and the pending write takes a macro that
+  // neither M1 nor M4 wants. Only the read select depends on M1's compare.
   for (genvar macro = 0; macro < 8; macro++) begin : g_port
     logic read_select;
     logic write_select;
-    logic m4_targets;
     logic take_m4;
     logic take_pending;
+    logic [7:0]   write_address;
     logic [255:0] pending_source;
 
     assign read_select  = read_now && m1_word[10:8] == 3'(macro);
-    assign write_select = (m4_write && m4_word[10:8] == 3'(macro))
-                        || (pending_write && pending_word[10:8] == 3'(macro));
+    assign write_select = (m4_target[macro] || pending_target[macro]) && !read_select;
 
-    // Each macro takes its write data from registered state alone, so the M1 compare
-    // reaches only the enables and addresses. A macro that M1 reads takes no write in that
-    // cycle, so M4's data is the right choice whenever M4 targets this macro. The AND-OR
-    // form maps each bit to one gate beside its macro, where the mux form took two.
-    assign m4_targets   = m4_valid && m4_word[10:8] == 3'(macro);
-    assign take_m4      = !clear_busy && m4_targets;
-    assign take_pending = !clear_busy && !m4_targets;
+    // The write data and address come from registered state alone. The pending write never
+    // takes a macro that M4 targets, so M4's word is the right choice whenever M4 targets
+    // this macro. The AND-OR form maps each data bit to one gate beside its macro.
+    assign take_m4        = !clear_busy && m4_target[macro];
+    assign take_pending   = !clear_busy && !m4_target[macro];
     assign pending_source = macro < 4 ? pending_data : pending_east_data;
+    assign write_address  = m4_target[macro] ? m4_word[7:0] : pending_word[7:0];
     assign ram_write_data[256*macro +: 256] = ({256{take_m4}} & m4_data)
                                             | ({256{take_pending}} & pending_source);
 
-    assign ram_enable[macro] = clear_busy || read_select || write_select;
+    assign ram_enable[macro] = clear_busy || read_select || m4_target[macro] || pending_target[macro];
     assign ram_write[macro]  = clear_busy || write_select;
 
     always_comb begin

@@ -1,8 +1,8 @@
 // The map pipeline before the M1 source decision (hbe_map_before, the RTL of commit
-// f2130b0 that run_proofs.sh extracts) against the current hbe_map. Both read the same
-// free SRAM data. Every output is compared in every cycle, from a reset in the first cycle,
-// except the write data. The current version drives a bus per macro, and each bus must equal
-// the old shared bus only in cycles where the old version writes that macro.
+// f2130b0 that run_proofs.sh extracts and gives the per-macro write rule with
+// map_before_write.patch) against the current hbe_map. Both read the same free SRAM data.
+// Every output is compared in every cycle, from a reset in the first cycle, except the write
+// data, which must match only at each macro that the reference writes in that cycle.
 module map_miter (
   input logic          clk,
   input logic          rst_n,
@@ -23,8 +23,6 @@ module map_miter (
 
   // Both versions, each with its own outputs
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
-    localparam int DATA_WIDTH = copy == 0 ? 256 : 2048;
-
     logic         snapshot_done;
     logic [127:0] snapshot_data;
     logic         clear_busy;
@@ -36,7 +34,7 @@ module map_miter (
     logic [7:0]   ram_enable;
     logic [7:0]   ram_write;
     logic [63:0]  ram_address;
-    logic [DATA_WIDTH-1:0] ram_write_data;
+    logic [2047:0] ram_write_data;
 
     if (copy == 0) begin : g_before
       hbe_map_before u_map (.*);
@@ -79,9 +77,38 @@ module map_miter (
     always_comb begin
       assert (g_copy[0].ram_address[8*macro +: 8] == g_copy[1].ram_address[8*macro +: 8]);
       if (g_copy[0].ram_write[macro]) begin
-        assert (g_copy[1].ram_write_data[256*macro +: 256] == g_copy[0].ram_write_data);
+        assert (g_copy[1].ram_write_data[256*macro +: 256] == g_copy[0].ram_write_data[256*macro +: 256]);
       end
     end
+  end
+
+  // Write rule of the reference, one access per macro and cycle
+  for (genvar macro = 0; macro < 8; macro++) begin : g_port_rule
+    logic pending_writes;
+
+    assign pending_writes = g_copy[0].g_before.u_map.pending_write
+                         && g_copy[0].g_before.u_map.pending_word[10:8] == 3'(macro);
+
+    always_comb begin
+      assert (!(g_copy[0].g_before.u_map.g_port[macro].m4_writes && pending_writes));
+      assert (!(g_copy[0].g_before.u_map.g_port[macro].read_select
+                && g_copy[0].g_before.u_map.g_port[macro].write_select));
+    end
+  end
+
+  // A live pending word is never overwritten, and M4 never holds the pending word, so a
+  // pending write cannot land after a newer value of its word. The first two assertions make
+  // this inductive: M3 merges exactly when its word is the run's, so M4 never holds the
+  // run's word.
+  always_comb begin
+    assert (!g_copy[0].g_before.u_map.m3_valid || g_copy[0].g_before.u_map.m3_merge
+            == (g_copy[0].g_before.u_map.run_valid && g_copy[0].g_before.u_map.run_word == g_copy[0].g_before.u_map.m3_word));
+    assert (!(g_copy[0].g_before.u_map.m4_valid && g_copy[0].g_before.u_map.run_valid
+              && g_copy[0].g_before.u_map.m4_word == g_copy[0].g_before.u_map.run_word));
+    assert (!(g_copy[0].g_before.u_map.m4_to_pending && g_copy[0].g_before.u_map.pending_valid
+              && !g_copy[0].g_before.u_map.pending_write && !g_copy[0].g_before.u_map.pending_cancel));
+    assert (!(g_copy[0].g_before.u_map.m4_valid && g_copy[0].g_before.u_map.pending_valid
+              && g_copy[0].g_before.u_map.m4_word == g_copy[0].g_before.u_map.pending_word));
   end
 
   // Lemmas: the state of the two versions corresponds, stage by stage. The queue and the

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Proofs of tb/proofs: port equivalence of the surviving mutants, the map pipeline against its
-# version before the M1 source decision, and the same harnesses on mutants that the benches kill.
+# version before the M1 source decision (given the per-macro write rule by map_before_write.patch),
+# and the same harnesses on mutants that the benches kill.
 # Usage: tb/proofs/run_proofs.sh [OUT] [SECONDS] [HARNESS:TASK:WANTED[:LIMIT] ...]. OUT defaults
 # to build/proofs, SECONDS (the limit of each task without a LIMIT of its own) to 300. Entries on
 # the command line replace the list below. The exit status is 0 only when every task gives the
@@ -25,14 +26,16 @@ if [ $# -gt 0 ]; then
   tasks="$*"
 fi
 
-# The map before the M1 source decision, from the commit ahead of that change
+# The map before the M1 source decision, from the commit ahead of that change, with the write
+# rule of the current map
 before="$out/map_before"
 mkdir -p "$before"
 rm -f "$out/map.sby"
 if git show f2130b0:rtl/hbe_map.sv > "$before/hbe_map.orig" 2> "$before/git.log" \
-   && git show f2130b0:rtl/hbe_map_cell_add.sv > "$before/hbe_map_cell_add.orig" 2>> "$before/git.log"; then
+   && git show f2130b0:rtl/hbe_map_cell_add.sv > "$before/hbe_map_cell_add.orig" 2>> "$before/git.log" \
+   && patch -s -o "$before/hbe_map.patched" "$before/hbe_map.orig" map_before_write.patch >> "$before/git.log" 2>&1; then
   sed 's/^module hbe_map (/module hbe_map_before (/; s/hbe_map_cell_add u_cell_add/hbe_map_cell_add_before u_cell_add/' \
-    "$before/hbe_map.orig" > "$before/hbe_map_before.sv"
+    "$before/hbe_map.patched" > "$before/hbe_map_before.sv"
   sed 's/^module hbe_map_cell_add/module hbe_map_cell_add_before/' \
     "$before/hbe_map_cell_add.orig" > "$before/hbe_map_cell_add_before.sv"
   sed "s|@BEFORE@|$before|" map.sby > "$out/map.sby"
