@@ -110,7 +110,7 @@ class Stimulus:
 
 # Stimuli
 
-HAZE_ROWS = 4800
+HAZE_ROWS = 7500
 
 
 def haze_stimulus(rng):
@@ -383,13 +383,44 @@ def interleaved_cells(rng, pool, count):
     return cells
 
 
+def pattern_cells(rng, pool, order, count):
+    """Words of one macro in the given order, a letter for each word and a dot for a word of
+    another macro, the other macros taken in turn with one word each. The order repeats for
+    count sets."""
+    macro = rng.randrange(8)
+    letters = sorted(set(order) - {"."})
+    words = dict(zip(letters, rng.sample(pool[macro], len(letters))))
+    others = [(macro + step) % 8 for step in range(1, 8)]
+    other_words = {other: rng.choice(pool[other]) for other in others}
+    cells = []
+    dots = 0
+    while len(cells) < count:
+        for symbol in order:
+            if symbol == ".":
+                other = others[dots % len(others)]
+                dots += 1
+                cells.append(Cell(other, other_words[other], rng.randrange(2)))
+            else:
+                cells.append(Cell(macro, words[symbol], rng.randrange(2)))
+    return cells[:count]
+
+
+# Burst blocks after the interleaved one, in the bench's order, with their sizes: one word in a
+# row, three words in turn, two pairs with two words of other macros between (a sector stride
+# of 36 within one zone pair gives this for six sets), and a b a c d b d. The bench offers three
+# bursts in each, and seven in the last, which start at different points of its order. The
+# last two are served below the full rate, so the bench keeps their bursts short, and their
+# blocks are sized for those bursts.
+BURST_PATTERNS = [("a", 700), ("abc", 700), ("ab..cd", 480), ("abacdbd", 880)]
+
+
 def merge_positions(rng, exact, turns, interleaved, drain, striding):
     """Hazard patterns, the pending-write order, pending writes that drain as M4 moves in,
-    four words of macro 7 in turn, and four words of one macro in turn among the other macros,
-    which the bench offers in bursts of one set per core cycle, all served at the full rate,
-    then drain sets of one word in macro 0 that empty the queue. Five and six words of macro 7
-    in turn and a sector stride of 7 follow, each for turns or striding sets, and these may be
-    served slower."""
+    four words of macro 7 in turn, and the burst blocks, which the bench offers in bursts of
+    one set per core cycle: four words of one macro in turn among the other macros, then the
+    orders of BURST_PATTERNS. None of these may lose a set. Drain sets of one word in macro 0
+    then empty the queue. Five and six words of macro 7 in turn and a sector stride of 7
+    follow, each for turns or striding sets, and these may be served slower."""
     # four words per macro, so that no macro sees a fifth word in the full-rate group
     pool = word_pool(rng, 4)
 
@@ -425,16 +456,25 @@ def merge_positions(rng, exact, turns, interleaved, drain, striding):
     positions = positions_for(rng, cells)
     positions[exact:exact] = positions_for(directed, block)
 
-    # The burst block is drawn last, so that the other positions keep their values
+    # The burst blocks are drawn last, so that the other positions keep their values
     spread = random.Random(directed.randrange(1 << 30))
     bursts = interleaved_cells(spread, pool, interleaved)
+    burst_positions = positions_for(spread, bursts)
+    bounds = [len(bursts)]
+    patterned = random.Random(spread.randrange(1 << 30))
+    for order, count in BURST_PATTERNS:
+        cells_of_order = pattern_cells(patterned, pool, order, count)
+        bursts += cells_of_order
+        burst_positions += positions_for(patterned, cells_of_order)
+        bounds.append(len(bursts))
     for macro in range(8):
         words = {cell.address for cell in full_rate_cells + bursts if cell.macro == macro}
         if len(words) > 4:
             sys.exit(f"merge: macro {macro} sees {len(words)} words in the full-rate group")
     bursts_from = exact + len(block) + turns
-    positions[bursts_from:bursts_from] = positions_for(spread, bursts)
-    return positions, full_rate + len(block) + len(bursts), (bursts_from, bursts_from + len(bursts))
+    positions[bursts_from:bursts_from] = burst_positions
+    return (positions, full_rate + len(block) + len(bursts),
+            [bursts_from] + [bursts_from + bound for bound in bounds])
 
 
 def weighted_positions(rng, count, choices):
@@ -508,11 +548,12 @@ def run_configs(rng, stimuli, haze_steps):
     run("workload", "haze", 2500, 0, workload_positions(rng, 2500))
     run("align", "align", len(stimuli["align"].words), 0,
         positions_for(rng, [random_cell(rng) for _ in range(256)]))
-    positions, full_rate, bursts = merge_positions(rng, 1200, 450, 1000, 60, 390)
+    positions, full_rate, bursts = merge_positions(rng, 1200, 450, 1100, 60, 390)
     if len(positions) > len(stimuli["haze"].words):
         sys.exit(f"merge: {len(positions)} positions, but the haze stimulus has {len(stimuli['haze'].words)} rows")
     run("merge", "haze", len(positions), 0, positions,
-        extra=[(KEY_LOOSE_FROM, full_rate), (KEY_BURSTS_FROM, bursts[0]), (KEY_BURSTS_TO, bursts[1])])
+        extra=[(KEY_LOOSE_FROM, full_rate), (KEY_BURSTS_FROM, bursts[0])]
+        + [(KEY_BURSTS_TO, end) for end in bursts[1:]])
     run("map_clear", "haze", 1400, 0, map_clear_positions(rng, 1400, scratch),
         extra=[(KEY_SCRATCH, (scratch.macro << 9) | (scratch.address << 1) | scratch.half)])
     cell = Cell(5, 0x21, 0)

@@ -5,10 +5,16 @@ module olearia_hbe_tb;
 
   localparam int LANES = 4;
   localparam int MAX_ROWS = 12288;
-  localparam int MAX_POSITIONS = 8192;
+  localparam int MAX_POSITIONS = 12288;
   localparam int MAX_CONFIG = 512;
   localparam int CELLS = 4096;
   localparam int MAX_LOG = 4096;
+  localparam int BURST_BLOCKS = 5;
+  localparam int MAX_BURSTS = 7;
+  // A burst of 48 sets served at 0.7 updates per cycle leaves about 14 of the 16 queue
+  // entries taken, so no short burst may be longer. A stop of 17 rx cycles gives 42 to 44.
+  localparam int SHORT_STOP = 17;
+  localparam int SHORT_BURST_MAX = 48;
   localparam int SET_LOG = 4096;
   localparam real RX_PERIOD = 1.6;
   localparam real HCLK_PERIOD = 4.0;
@@ -133,7 +139,8 @@ module olearia_hbe_tb;
   int           position_count;
   int           loose_from;
   int           bursts_from;
-  int           bursts_to;
+  int           burst_ends [BURST_BLOCKS];
+  int           burst_blocks;
   logic [11:0]  scratch_cell;
   logic [3:0]   expect_haze_steps;
 
@@ -456,6 +463,11 @@ module olearia_hbe_tb;
   real          log_time [MAX_LOG];
   logic [127:0] log_value [MAX_LOG];
 
+  // Values that a probe read of one cell may return, beyond the one at the end of its burst
+  bit           probe_open = 0;
+  logic [11:0]  probe_cell;
+  logic [127:0] probe_later [$];
+
   function automatic logic [11:0] cell_index(logic [17:0] angle, logic [17:0] radius);
     logic [7:0] sector;
     logic [3:0] zone;
@@ -544,6 +556,8 @@ module olearia_hbe_tb;
     end
     sb_value[map_cell] = value;
     sb_made++;
+    if (probe_open && map_cell == probe_cell)
+      probe_later.push_back(value);
     if (log_count < MAX_LOG) begin
       log_cell[log_count] = map_cell;
       log_time[log_count] = $realtime;
@@ -732,15 +746,25 @@ module olearia_hbe_tb;
     return count;
   endfunction
 
-  // Runs of sets in consecutive core cycles
-  int burst_run = 0;
-  int burst_longest = 0;
+  // Runs of sets in consecutive core cycles. Once a probe read is issued, the first cycle
+  // without a set is noted with the probed cell's value at that point.
+  int           burst_run = 0;
+  bit           probe_armed = 0;
+  real          probe_gap_time;
+  int           probe_run;
+  logic [127:0] probe_expected;
 
   always @(negedge core_clk)
     if (monitor_on) begin
+      if (probe_armed && !bl_valid) begin
+        probe_armed = 0;
+        probe_gap_time = $realtime;
+        probe_run = burst_run;
+        probe_expected = sb_value[probe_cell];
+        probe_later.delete();
+        probe_open = 1;
+      end
       burst_run = bl_valid ? burst_run + 1 : 0;
-      if (burst_run > burst_longest)
-        burst_longest = burst_run;
     end
 
   // core_clk edges since core_rst_n fell
@@ -1234,11 +1258,15 @@ module olearia_hbe_tb;
       fail($sformatf("STATUS[12:10] %03b at rest", data[12:10]));
   endtask
 
+  real snapshot_answered;
+
   task automatic read_cell(logic [11:0] map_cell, output logic [127:0] value, output bit ok);
     ok = 1;
     for (int word = 0; word < 4; word++) begin
       ahb_transfer(0, word_address(map_cell, word), 0, 3'b010);
       value[32*word +: 32] = ahb_data;
+      if (word == 0)
+        snapshot_answered = $realtime;
       if (ahb_aborted || ahb_error) begin
         if (!ahb_aborted)
           fail($sformatf("map read %05x: ERROR", word_address(map_cell, word)));
@@ -1379,7 +1407,7 @@ module olearia_hbe_tb;
     position_count = 0;
     loose_from = MAX_POSITIONS;
     bursts_from = MAX_POSITIONS;
-    bursts_to = MAX_POSITIONS;
+    burst_blocks = 0;
     scratch_cell = '1;
     expect_haze_steps = 0;
     run_ctrl = CTRL_MAP_ENABLE;
@@ -1393,7 +1421,11 @@ module olearia_hbe_tb;
         KEY_LOOSE_FROM: loose_from = int'(config_list[index + 1]);
         KEY_SCRATCH: scratch_cell = config_list[index + 1][11:0];
         KEY_BURSTS_FROM: bursts_from = int'(config_list[index + 1]);
-        KEY_BURSTS_TO: bursts_to = int'(config_list[index + 1]);
+        KEY_BURSTS_TO:
+          if (burst_blocks < BURST_BLOCKS) begin
+            burst_ends[burst_blocks] = int'(config_list[index + 1]);
+            burst_blocks++;
+          end
         32'(CTRL): run_ctrl = config_list[index + 1];
         default: ;
       endcase
@@ -1657,9 +1689,9 @@ module olearia_hbe_tb;
     return set_number - segment_start_sets;
   endfunction
 
-  // The hazard patterns and four words taking turns in one macro must not overflow the
-  // queue. Five and six words in turn and a sector stride of 7 may, and then every lost set
-  // must be counted.
+  // The hazard patterns and the burst blocks, each with at most four words of one macro,
+  // must not overflow the queue. Five and six words in turn and a sector stride of 7 may,
+  // and then every lost set must be counted.
   task automatic run_merge();
     logic [31:0] drops;
     load_run("merge", "haze");
@@ -1679,42 +1711,175 @@ module olearia_hbe_tb;
     check_touched(CELLS, 16);
   endtask
 
-  // Over the burst block of the positions, core_clk stops for 50 rx cycles at a time. The
-  // lanes' FIFOs then empty at one word per core cycle, so the map gets one update in every
-  // cycle while four words of one macro take turns with the other macros. A stop and the
-  // 160 cycles after it take about 145 sets, which must all fall in the block.
+  // Over the burst blocks of the positions, core_clk stops for a while at a time. The lanes'
+  // FIFOs then empty at one word per core cycle, so the map gets one update in every cycle.
+  // The blocks hold, in turn: four words of one macro taking turns with the other macros, one
+  // word in a row, three words in turn, the pairs a b . . c d and the order a b a c d b d, all
+  // in one macro. The first three are served at the full rate, so a stop of 50 rx cycles and
+  // bursts of about 120 sets are used. The last two are served at 0.7 updates per cycle or
+  // more, and the queue absorbs a burst at that rate only up to about 50 sets, so their stops
+  // are 17 rx cycles for bursts of about 42 sets. A stop and the cycles after it take about
+  // 145 or 110 sets, which must all fall in the block. None of the blocks may lose a set.
+  function automatic string block_name(int block);
+    case (block)
+      0: return "a . b . c . d .";
+      1: return "a a a";
+      2: return "a b c";
+      3: return "a b . . c d";
+      default: return "a b a c d b d";
+    endcase
+  endfunction
+
+  function automatic bit short_bursts(int block);
+    return block >= 3;
+  endfunction
+
+  function automatic int bursts_in(int block);
+    case (block)
+      0: return 6;
+      4: return 7;
+      default: return 3;
+    endcase
+  endfunction
+
+  real drain_ns [BURST_BLOCKS][MAX_BURSTS];
+  int  run_sets [BURST_BLOCKS][MAX_BURSTS];
+  int  block_drops [BURST_BLOCKS];
+
   task automatic map_bursts();
     logic [31:0] data;
-    int bursts;
-    int made;
-    while (set_number < bursts_from)
-      #5;
-    bursts = 0;
-    made = 0;
-    while (set_number + 160 < bursts_to) begin
-      core_stopped = 1;
-      #(50 * RX_PERIOD);
-      burst_longest = 0;
-      core_stopped = 0;
-      core_cycles(160);
-      bursts++;
-      if (burst_longest >= 40)
-        made++;
-      $display("burst %0d: %0d sets in consecutive core cycles", bursts, burst_longest);
+    int drops_seen;
+    bit overflow_seen;
+    int first;
+    if (burst_blocks != BURST_BLOCKS)
+      fail($sformatf("the merge vectors give %0d burst blocks, expected %0d", burst_blocks, BURST_BLOCKS));
+    drops_seen = 0;
+    overflow_seen = 0;
+    for (int block = 0; block < burst_blocks; block++) begin
+      first = block == 0 ? bursts_from : burst_ends[block - 1];
+      while (set_number < first)
+        #5;
+      probe_cell = cell_index(positions[first % position_count][35:18], positions[first % position_count][17:0]);
+      for (int burst = 0; burst < bursts_in(block); burst++) begin
+        // The order a b a c d b d settles into a slow or a fast cycle depending on where a
+        // burst enters it, so its bursts start at different points of the order.
+        if (block == 4)
+          while ((set_number - first) % 7 != burst)
+            #1;
+        core_stopped = 1;
+        #((short_bursts(block) ? SHORT_STOP : 50) * RX_PERIOD);
+        core_stopped = 0;
+        fork
+          core_cycles(160);
+          burst_probe(block, burst);
+        join
+        $display("burst %0d of %s: %0d sets in consecutive core cycles, snapshot answered %0.1f ns after the last", burst + 1,
+                 block_name(block), run_sets[block][burst], drain_ns[block][burst]);
+      end
+      if (set_number > burst_ends[block])
+        fail($sformatf("the bursts of %s ran %0d sets past their block", block_name(block),
+                       set_number - burst_ends[block]));
+
+      core_cycles(40);
+      hclk_cycles(25);
+      reg_read(MAP_DROPS, data);
+      block_drops[block] = int'(data[15:0]) - drops_seen;
+      drops_seen = data[15:0];
+      if (block_drops[block] != 0)
+        fail($sformatf("MAP_DROPS.queue rose by %0d over the bursts of %s", block_drops[block], block_name(block)));
+      reg_read(STATUS, data);
+      if (data[STATUS_QUEUE_OVERFLOW] && !overflow_seen)
+        fail($sformatf("STATUS.queue_overflow set by the bursts of %s", block_name(block)));
+      overflow_seen |= data[STATUS_QUEUE_OVERFLOW];
     end
-    if (made < 5)
-      fail($sformatf("only %0d of %0d core_clk stops gave 40 or more sets in consecutive cycles", made, bursts));
-    while (set_number < bursts_to + 20)
-      #5;
-    core_cycles(40);
-    reg_read(MAP_DROPS, data);
-    if (data[15:0] != 0)
-      fail($sformatf("MAP_DROPS.queue %0d after %0d bursts of four words of one macro in turn among the other macros",
-                     data[15:0], bursts));
-    reg_read(STATUS, data);
-    if (data[STATUS_QUEUE_OVERFLOW])
-      fail("STATUS.queue_overflow set by bursts of four words of one macro in turn among the other macros");
+    burst_rates();
   endtask
+
+  // One cell of the block is read in every burst. Its snapshot enters the queue in the first
+  // cycle without a new set, which ends the burst, and is answered once the queue ahead of it
+  // has drained. The answer therefore holds every set of the burst, and its time gives the
+  // queue that was left at the end of the burst.
+  task automatic burst_probe(int block, int burst);
+    logic [127:0] value;
+    bit ok;
+    bit matched;
+    wait (burst_run >= 20);
+    probe_armed = 1;
+    read_cell(probe_cell, value, ok);
+    probe_open = 0;
+    if (probe_armed) begin
+      probe_armed = 0;
+      fail($sformatf("burst %0d of %s: snapshot of cell %03x answered during the burst", burst + 1,
+                     block_name(block), probe_cell));
+      return;
+    end
+    run_sets[block][burst] = probe_run;
+    drain_ns[block][burst] = snapshot_answered - probe_gap_time;
+    if (!short_bursts(block) && probe_run < 60)
+      fail($sformatf("burst %0d of %s: only %0d sets in consecutive core cycles", burst + 1, block_name(block),
+                     probe_run));
+    if (short_bursts(block) && (probe_run < 35 || probe_run > SHORT_BURST_MAX))
+      fail($sformatf("burst %0d of %s: %0d sets in consecutive core cycles, expected 35 to %0d", burst + 1,
+                     block_name(block), probe_run, SHORT_BURST_MAX));
+    // A full queue keeps the snapshot out until it has room, so it may also hold later sets
+    matched = value === probe_expected;
+    foreach (probe_later[index])
+      if (value === probe_later[index])
+        matched = 1;
+    if (ok && !matched)
+      fail($sformatf("burst %0d of %s: cell %03x reads %032x after the burst, expected %032x", burst + 1,
+                     block_name(block), probe_cell, value, probe_expected));
+  endtask
+
+  // A block's rate is its sets over the cycles they took: the bursts, and the queue left at
+  // their ends, which is the snapshot's delay beyond the mean of the one-word bursts. Three
+  // words in turn must not stall M1. The answer crosses to hclk, so its time varies by up to
+  // one hclk cycle, and a delay of more than that and two core cycles is a stall. The same
+  // bound on each burst's delay gives the error of a block's rate, and the short-burst blocks
+  // fail only when the rate stays below 0.7 with that error added.
+  function automatic void burst_rates();
+    real reference_mean;
+    real reference_min;
+    real excess;
+    real cycles;
+    real served;
+    real rate;
+    real error;
+    real delay_error;
+    int  sets;
+    delay_error = HCLK_PERIOD / core_period + 2.0;
+    reference_mean = 0.0;
+    reference_min = 1.0e9;
+    for (int burst = 0; burst < bursts_in(1); burst++) begin
+      reference_mean += drain_ns[1][burst] / bursts_in(1);
+      if (drain_ns[1][burst] < reference_min)
+        reference_min = drain_ns[1][burst];
+    end
+    for (int block = 0; block < BURST_BLOCKS; block++) begin
+      sets = 0;
+      excess = 0.0;
+      for (int burst = 0; burst < bursts_in(block); burst++) begin
+        sets += run_sets[block][burst];
+        if (drain_ns[block][burst] > reference_mean)
+          excess += (drain_ns[block][burst] - reference_mean) / core_period;
+      end
+      served = real'(sets - block_drops[block]);
+      cycles = real'(sets) + excess;
+      rate = cycles > 0.0 ? served / cycles : 0.0;
+      error = 0.0;
+      if (cycles > bursts_in(block) * delay_error)
+        error = served / (cycles - bursts_in(block) * delay_error) - rate;
+      $display("bursts of %s: %0d sets, %0d lost, %0.1f core cycles of queue at their ends, %0.3f +- %0.3f updates per core cycle",
+               block_name(block), sets, block_drops[block], excess / bursts_in(block), rate, error);
+      if (short_bursts(block) && rate + error < 0.7)
+        fail($sformatf("bursts of %s served at %0.3f +- %0.3f updates per core cycle, below 0.7", block_name(block),
+                       rate, error));
+    end
+    for (int burst = 0; burst < bursts_in(2); burst++)
+      if (drain_ns[2][burst] - reference_min > delay_error * core_period)
+        fail($sformatf("burst %0d of %s: the queue drained %0.1f ns later than after one word in a row, so M1 stalled",
+                       burst + 1, block_name(2), drain_ns[2][burst] - reference_min));
+  endfunction
 
   task automatic run_map_clear();
     load_run("map_clear", "haze");
