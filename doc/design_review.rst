@@ -214,3 +214,69 @@ part in it). The east SRAMs' read data crossed there as well, so M2's mux now su
      - No design fix needed. The partial sum covers sources 8 to 15 exactly once and the rest covers the others,
        so the OR over all 26 sources is unchanged.
      - map proof (tb/proofs), every top bench run
+
+Write address per macro
+-----------------------
+
+Release 1.1 let one write reach the macros per cycle, so four words of one macro taking turns with words of other
+macros (DR-26) left the pending write no cycle to drain. Each macro now takes its write address from registered
+state as it takes its write data, and the pending write drains beside M4's write to another macro. A reader with no
+part in the change read the statement of work and the changed plan, worked the cases below through a cycle model of
+the plan's text, and found no lost or stale write. DR-27 to DR-31 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-26
+     - w0 of macro m, a word of m+1, w1 of m, a word of m+2, and so on, one set per core cycle. Every update needs an
+       M4 write, so the pending write, which waited for a cycle without one, never drained, and the next conflict on
+       m stalled M1. The map served about 0.62 updates per cycle and lost sets in bursts.
+     - high
+     - A write address per macro, and the pending write in any cycle in which M4 holds no word of its macro and M1
+       does not read it.
+     - olearia_hbe_tb test=merge, map proof (tb/proofs)
+   * - DR-27
+     - w0 w1, two words of other macros, then w2 w3 of one macro (a stride of 36 sectors within one zone pair). M1
+       reads the macro in two cycles in a row while it owes two writes, and the one pending register holds only
+       one, so M1 stalls once in every seven cycles. The worst order of four words found, a b a c d b d, runs at
+       0.7 per cycle. The plan had claimed the full rate for every order of four words.
+     - medium
+     - No design fix. A second pending entry removed these stalls in the reader's model, but it adds 256 flops to
+       the pending data's load enable, which is on the top's critical path. The plan and the interface
+       specification now give 0.7 per cycle or more for these orders, above the lanes' 0.59, so the lanes' full
+       rate loses nothing and only a burst after a core_clk stop of more than about 50 sets in such an order can.
+     - olearia_hbe_tb test=merge (bursts of both orders, no loss and at least 0.7 per cycle)
+   * - DR-28
+     - An AHB map read reaching a macro in the cycle in which the pending word drains to it would put a read and a
+       write on one port, and a read from the SRAM would miss sums still in the run register or the pending write.
+     - medium
+     - No design fix needed. A snapshot enters the update queue as an update that adds nothing, so it goes through
+       M1's search, forwarding and conflict rules. The plan now says so.
+     - olearia_hbe_tb test=readout, map proof (tb/proofs)
+   * - DR-29
+     - A map clear that left the run register valid would write its pre-clear sums over a cleared word when the
+       next run ends.
+     - medium
+     - No design fix needed. The clear invalidates the run register with M1 to M4, the pending write and the new
+       one-hot register of M4's macro. The plan's clear sentence now names the run register.
+     - olearia_hbe_tb test=map_clear, map proof (tb/proofs)
+   * - DR-30
+     - M1 stalls when the pending register holds a word of M4's macro, even when that entry is an older copy of
+       M4's own word and is about to be cancelled. Some orders of four words then take up to 16% more cycles in
+       the reader's model.
+     - low
+     - Not changed. It costs only rate, within DR-27's 0.7 per cycle, and the stall condition stays off the
+       pending data's load enable.
+     - olearia_hbe_tb test=merge
+   * - DR-31
+     - The east SRAMs' copy of the pending data loads on ``m4_to_pending`` and an east macro, so the critical load
+       enable drives about 256 more flop enables in the east pin channel, 87 um from the west channel.
+     - low
+     - Unchanged from release 1.1 (DR-24). The paths are timed by sign-off at both corners.
+     - sign-off slack check of the top

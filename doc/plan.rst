@@ -208,7 +208,9 @@ macro has its own address, so M4 and the pending register can write two differen
 pending word is written in the first cycle in which M4 does not write its macro and M1 does not read it. When M1
 reads M4's macro while the register still holds a word of that same macro, M1 stalls for one cycle, which frees the
 port for M4's write. A pending write is cancelled when a newer value of its word reaches M4, so an old value cannot
-overwrite a newer one. A map clear invalidates the queue, M1 to M4 and the pending write together.
+overwrite a newer one. A map clear invalidates the queue, M1 to M4, the run register and the pending write together. A snapshot read
+enters the queue as an update that adds nothing, so it takes part in the search, conflict and stall rules like any
+update.
 
 As an example, take words w0 to w3 of macro 3 taking turns with words of other macros, one update per cycle. Each
 word of macro 3 reaches M4 in a cycle in which M1 reads another word of macro 3, so it moves to the pending register.
@@ -275,13 +277,16 @@ sector alone, so all 16 zones of a sector share one macro.
 No-loss condition and queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the in-flight search and the pending write, a spiral and any pattern of up to four words taking turns in one
-macro run at one update per core cycle. Words that follow one another closely are still in M2, M3, M4 or the pending
-write when they come round again and are forwarded without a read. Words of one macro that alternate with words of
-other macros are read and written again, but that macro then takes one read and one write in every two cycles, and
-the pending write drains beside M4's write to another macro. Five or more different words in turn in one macro
-(a stride of 7 within one zone pair visits eight, for example) need a read and a write per update on one port, and
-run at down to 0.5 per cycle. The top testbench's merge run measures both sides of this line.
+With the in-flight search and the pending write, a spiral, any pattern of up to three words taking turns in one
+macro, and four words of one macro each followed by a word of another macro run at one update per core cycle.
+Words that follow one another closely are still in M2, M3, M4 or the pending write when they come round again and
+are forwarded without a read. Words of one macro that alternate with words of other macros are read and written
+again, but that macro then takes one read and one write in every two cycles, and the pending write drains beside
+M4's write to another macro. Other orders of four words put two writes of one macro behind reads of it, and the one
+pending register holds only one of them, so M1 stalls. ``a b a c d b d`` is the worst order found and runs at 0.7
+per cycle, ``w0 w1`` and two other words, then ``w2 w3`` (a stride of 36 within one zone pair) at 6/7. Five or more
+different words in turn in one macro (a stride of 7 within one zone pair visits eight, for example) need a read and
+a write per update on one port, and run at down to 0.5 per cycle. The top testbench's merge run measures both sides of this line.
 
 Sets arrive at most at 625/1060 = 0.59 per core cycle. In the slow case the 16-entry queue therefore grows by
 0.59 - 0.50 = 0.09 entries per cycle and is full after about 16 / 0.09 = 180 cycles, in which about 105 sets arrive.

@@ -31,8 +31,10 @@ export TOP_TRUNK_SIZES = $(foreach x,4 6f 8 12f 16f 24,BUFx$(x)_ASAP7_75t_SL)
 # write data -29 ps, with 24 ps of FF hold at the write inputs, so the lead is cut to 35 ps.
 export TOP_SRAM_CLOCK_LEAD = 35
 export TOP_SRAM_DRIVER_DELAY = 30
-# M1's compare registers, clocked early for the SRAM enables and addresses
-export TOP_SELECT_REGISTERS = $(foreach stage,m1 m2 m3 run m4 pending,u_map/$(stage)_word* u_map/$(stage)_valid*)
+# M1's compare registers and M4's one-hot macro, clocked early for the SRAM enables, addresses
+# and write-data selects
+export TOP_SELECT_REGISTERS = $(foreach stage,m1 m2 m3 run m4 pending,u_map/$(stage)_word* u_map/$(stage)_valid*) \
+  u_map/m4_target*
 export TOP_SELECT_CLOCK_LEAD = 20
 export TOP_SELECT_CLOCK_LOADS = 16
 export TOP_SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
