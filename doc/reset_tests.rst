@@ -47,6 +47,10 @@ Coverage
        alone while words stream, at one of three points of the rx cycle); ``olearia_hbe_tb test=resets`` ("core_rst_n
        alone", in traffic, with a register read, a map read and an apply during the reset)
    * - ``core_rst_n``
+     - status registers during it
+     - ``olearia_hbe_tb test=resets`` (60 resets in traffic at random phases, with ``SET_COUNT``, ``MAP_UPDATES``,
+       ``STATUS`` and the drop registers read in turn: reset values from 20 hclk cycles after the fall)
+   * - ``core_rst_n``
      - access in the first cycle after it
      - ``hbe_chan_tb test=resets`` (a word offered in the first rx cycle after the release, lane enabled);
        ``olearia_hbe_tb test=resets`` (an apply in the first hclk cycle after the release, then a map read)
@@ -80,6 +84,11 @@ Coverage
    * - ``hresetn``
      - alone, in traffic
      - ``olearia_hbe_tb test=resets`` ("hresetn alone", cutting a register read while words stream)
+   * - ``hresetn``
+     - status registers after it
+     - ``olearia_hbe_tb test=resets`` (16 pulses in traffic, ``SET_COUNT`` read from 0 to 24 hclk cycles after each
+       release: the reset value until the first copy, then a value at most 20 hclk cycles old; ``STATUS`` read 0 to 5
+       hclk cycles after a pulse that cuts into a map clear, with ``clear_busy`` 1)
    * - ``hresetn``
      - access in the first cycle after it
      - ``olearia_hbe_tb test=resets`` (an ``ID`` read, and after a second pulse a map read, each in the first hclk

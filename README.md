@@ -151,6 +151,24 @@ the pending data from a copy of their own, and M2's mux sums the east SRAMs' rea
 to DR-25, a new directed block in the top bench's `merge` case that a mutant dropping the macro compare fails,
 and the map proof redone with the data checked at each macro where it is written.
 
+A second change came after release 1.1, for six faults against the interface specification, each with a bench
+check that fails on release 1.1 and passes now (commits `6c10d17`, `1784d33`, `cfefb2e`, with the checks in
+`a9eddb3`, `c61bfe2` and `87f5476`):
+
+| fault in release 1.1 | fix | check |
+|---|---|---|
+| a rank change with words in flight reported a full-scale baseline (16,383) for up to twelve words | the filters select with a copy of the rank two cycles behind the settled test, and each word carries its guard from the unpack to the compare stage | `hbe_chan_tb` `config_in_traffic` |
+| M lowered below a running count delayed the haze step by 256 drops | a drop with a run count of M or more is a haze step | `hbe_chan_tb` `max_defect_lower` |
+| four words of one macro taking turns with other macros lost sets (about 0.62 updates per cycle) | a write address per macro, so the pending write drains beside M4's write (design reviews DR-26 to DR-31) | `olearia_hbe_tb` `merge`, map proof |
+| status registers kept pre-reset values through a core reset | the hclk side acknowledges every status toggle and drops copies while either side is in reset | `olearia_hbe_tb` `resets` |
+| STATUS.clear_busy read 0 for four hclk cycles after hresetn while a clear ran | the clear_busy synchronizer is not reset by hresetn | `olearia_hbe_tb` `resets` |
+| the first status copy after hresetn was one taken before it | the status toggle and acknowledge keep running through hresetn | `olearia_hbe_tb` `resets` |
+
+The guard blocks of `config_in_traffic` use constant samples, to keep the outcomes that the specification allows
+within the bench's limit, so on their own they do not catch a guard read at two stages of one word. Some orders of
+four words of one macro still run below one update per cycle (0.7 at worst, DR-27), which the specification now
+states.
+
 ## Open items
 
 - Top level timing and slew in release 1.1 (R11): func setup +15.1 ps at SS, hold +5.6 ps at FF, shift hold +26.8 ps
@@ -186,7 +204,9 @@ and the map proof redone with the data checked at each macro where it is written
   stuck at 1, and `capture_enable` stuck at 1 in `rx_valid & capture_enable`) are proved equivalent at the ports by
   k-induction in `tb/proofs/`, under the harnesses' stated constraints (run record *Mutant proofs*). Signoff does not
   read these proofs, so its mutation figures still list them as survivors.
-- The map pipeline before and after the M1 source decision is proved equivalent by 2-induction, on Yices and on z3.
+- The map pipeline is proved equivalent by 2-induction, on Yices and on z3, to its version before the M1 source
+  decision given the current write rule (a write address per macro), with the reference's own port and ordering
+  assertions.
 - The top's stitch writes no chain list, so the hand-off's scan description traces the top's 8 chains from the
   netlist and compares only the partition's with a list.
 - The merged GDS carries the KLayout placement-blockage marker (31/0) over the notch and the partitions' FIFO halos;
