@@ -42,14 +42,16 @@ export CHAN_CLOCK_WIRE_RC = 0.0193 0.12
 export CHAN_RX_VT = SL
 # The return driver stood at y 70 um until release 1.1. With the release 1.2 RTL the placement
 # put the rx_clk leaves 7 to 9 ps later at SS (capture column 216.3 ps against 214 ps, shift hold
-# -3.4 ps at FF on the capture flops), so it moved down to shorten the return net (run P6).
+# -3.4 ps at FF on the capture flops, run P6), so it moved down to shorten the return net.
 export CHAN_RX_TURN = 77 3 77 61
 export CHAN_RX_PORT_BUFFER = BUFx6f_ASAP7_75t
 export CHAN_RX_RETURN_BUFFER = BUFx16f_ASAP7_75t
 export CHAN_RX_SPINE_SEGMENTS = 3
 export CHAN_RX_BRANCH_GROUPS = 4
 export CHAN_RX_LEAF_BUFFER = BUFx8_ASAP7_75t
-export CHAN_RX_LEAF_SIZES = $(foreach x,2 3 4f 6f 8 10 12f 16f 24,BUFx$(x)_ASAP7_75t)
+# BUFx2 and BUFx3 leaves drive their sinks with more than the 60 ps clock slew that sign-off
+# allows (run P8: 102.8 ps on twelve FIFO registers), so the smallest leaf is BUFx4f.
+export CHAN_RX_LEAF_SIZES = $(foreach x,4f 6f 8 10 12f 16f 24,BUFx$(x)_ASAP7_75t)
 export CHAN_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CHAN_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CHAN_SRAM_CLOCK_LEAD = 60
