@@ -8,17 +8,23 @@ south edge. Inside, four copies of the hardened channel partition ``hbe_chan`` a
 SRAMs fill the foot under the notch. Behaviour at the ports and the register map are given in the *Olearia-HBE interface
 specification*, and the structure in the *Olearia-HBE design plan*.
 
-Every figure here names the run that produced it. Release 1.1 is run R11, one ``make signoff`` in a fresh clone at
-commit 78dfbac with an empty build folder and no step run by hand. It built both levels to GDS, ran sign-off on each,
-and then ran the hand-off and the project's own checks (partition clock report and floorplan check, flat timing,
-capture report, scan shift, four-state reset runs, SLVT share and channel widths). The kit's SRAM and register-file
-models have a typical view only, so every figure that rests on them (power, IR drop, and timing through the map SRAMs)
-is an estimate and is marked as one.
+Every figure here names the run that produced it. Release 1.2 is run R12, one ``make signoff`` at commit 53e3b92. It
+took the partition's layout from run P9 and the top's synthesis and floorplan from the build folder as they stood, built
+the top from placement to GDS, ran sign-off on both levels, and then ran the hand-off and the project's own checks
+(partition clock report and floorplan check, flat timing, capture report, scan shift, four-state reset runs, SLVT share
+and channel widths). Release 1.2 carries the fixes for six faults of release 1.1 against the interface specification, in
+the partition's defect gate and rank filters, the top's map write path and the status return of the configuration
+crossing. The kit's SRAM and register-file models have a typical view only, so every figure that rests on them (power,
+IR drop, and timing through the map SRAMs) is an estimate and is marked as one.
 
-Both levels are signed off in run R11. The partition passes 28 sign-off checks and the top level 29, each with
-``SIGNOFF PASS``. Of the project's own checks, flat timing fails on one limit, the core_clk skew through the
-hierarchy (127.7 ps at SS against 100 ps), so the block does not yet meet the acceptance of the statement of work.
-That miss is described under "Known misses" at the end.
+The partition is signed off in run R12, with ``SIGNOFF PASS`` on 28 checks (``runs/signoff/hbe_chan_R12.txt``). The
+top level is signed off in the same run, with ``SIGNOFF PASS`` on 29 checks (``runs/signoff/olearia_hbe_R12.txt``).
+
+Of the project's own checks, flat timing fails on two limits, the core_clk skew through the hierarchy (115.4 ps at SS
+against 100 ps) and the rx_clk insertion of some FIFO registers in every lane (220.9 ps at SS against 220 ps, 116.7 ps
+at FF against 120 ps). The partition's clock report misses its share of the rx_clk window on the same registers. The
+block therefore does not yet meet the acceptance of the statement of work. These misses are described under "Known
+misses" at the end.
 
 Outline and layers
 ------------------
@@ -58,9 +64,8 @@ Pins
 
 The 683 signal pins sit on the west and south edges and on the two faces of the notch, as the floorplan stage places
 them (``flow/olearia_hbe/floorplan.tcl``). Each is 0.024 um wide and reaches 0.192 um into the block from its edge. The
-coordinates below are pin centres in um, read from the floorplan database of run T8. The floorplan stage and the
-constraints are unchanged from run T8 to run R11, and the hand-off of run R11 read its LEF back against the routed
-database's ports.
+coordinates below are pin centres in um, read from the floorplan database of run T8. The floorplan stage is unchanged
+from run T8 to run R12, and the hand-off of run R12 read its LEF back against the routed database's 685 ports.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +210,7 @@ registers (the ``-reference_pin`` of the stand-alone SDC), and on the receive la
      - ``rx_clk[i]``
      - output 640 ps and 0
      - rx_clk[i] at the pin
-   * - ``scan_out[18]`` (the hclk chain)
+   * - ``scan_out[19]`` (the hclk chain in run R12)
      - ``hclk``
      - output 1,600 ps and 0
      - mean hclk arrival
@@ -238,38 +243,39 @@ the top level's own registers, midway between early and late (the stand-alone SD
 as ``-reference_pin``). The chip must therefore balance the ``core_clk`` pin as a sink whose insertion is that mean
 arrival. ``hclk`` is handled the same way, and its tree stays at the top level.
 
-Run R11's committed reports do not give the mean over the top level's own registers, for either clock. Its worst-path
-report (``runs/release_1_1/olearia_hbe_worst_paths.txt``) shows the register that sign-off took as the reference in
-two paths: on core_clk at FF, ``u_align.g_lane[2].words[7][63]`` at 268.4 ps after the pin (the budget of
-``scan_out[14]``), and on hclk at SS, ``u_regs.zone[13][5]`` at 358.0 ps (the budget of ``hwdata[11]``).
+Run R12's reports do not give the mean over the top level's own registers, for either clock. Its stand-alone SDC
+(``build/handoff/olearia_hbe_func.sdc``, not committed) names the reference registers,
+``g_stream[1].u_first.out_baseline[37]`` on core_clk and ``u_config_cdc.status_data[4]`` on hclk, but no report of
+the run gives their arrival. The nearest figure for chip balancing is the flat mean over all core_clk registers of
+both levels in the table below, 409.1 ps at SS and 256.9 ps at FF (``runs/flat/R12_report.txt``). It includes the
+partitions' 12,524 registers, so it is not the reference of the port budgets. No R12 report gives an hclk mean.
 
-The flat figures below come from timing both levels' routed netlists of run R11 with their extracted parasitics
-(``scripts/flat_timing.tcl``, ``runs/flat/R11_report.txt``). They are rising-edge arrivals after the pin. The map SRAM
+The flat figures below come from timing both levels' routed netlists of run R12 with their extracted parasitics
+(``scripts/flat_timing.tcl``, ``runs/flat/R12_report.txt``). They are rising-edge arrivals after the pin. The map SRAM
 and FIFO register-file clock pins run ahead of the registers on purpose and are not counted.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Arrival after the pin, run R11
+   * - Arrival after the pin, run R12
      - SS
      - FF
-   * - ``core_clk``, all 19,550 registers of both levels, late, from min to max (mean)
-     - 392.9 to 520.6 ps (413.9)
-     - 248.6 to 326.4 ps (259.9)
+   * - ``core_clk``, all 19,622 registers of both levels, late, from min to max (mean)
+     - 388.5 to 503.9 ps (409.1)
+     - 240.4 to 316.2 ps (256.9)
    * - ``core_clk``, earliest register, early
-     - 335.0 ps
-     - 214.2 ps
+     - 329.9 ps
+     - 210.5 ps
    * - ``core_clk``, the 12 SRAM and register-file clock pins, not counted
-     - 319.4 to 506.3 ps
-     - 204.2 to 312.5 ps
+     - 318.3 to 472.8 ps
+     - 203.0 to 293.4 ps
 
 TT was not timed flat. The specification limits the core_clk insertion to 600 ps and its skew to 100 ps, measured
-flat over the hierarchy. In run R11 the latest register sees the edge 520.6 ps after the pin at SS, which meets the
-insertion limit, but the skew is 127.7 ps at SS (77.8 ps at FF) and misses its limit. The earliest registers are the
-partitions' at 392.9 ps, and the latest is the east pin channel's copy of the pending write at 520.6 ps. The hclk tree
-holds nine delay buffers (run R11), so that in shift its registers see ``test_clk`` close to the core_clk registers'
-mean.
+flat over the hierarchy. In run R12 the latest register sees the edge 503.9 ps after the pin at SS, which meets the
+insertion limit, but the skew is 115.4 ps at SS (75.7 ps at FF) and misses its limit. The flat report gives the range
+only, not which registers are earliest and latest. The hclk tree holds nine delay buffers (run R12, tree stage), so
+that in shift its registers see ``test_clk`` close to the core_clk registers' mean.
 
 rx_clk at the pins
 ------------------
@@ -281,11 +287,12 @@ block's budget starts at its pins. Each ``rx_clk`` pin drives its partition's pi
 specification asks the block's own tree to reach every rx_clk register of the lane 120 to 220 ps after the pin, at SS
 and at FF.
 
-The per-lane figures below come from the capture report of run R11 (``make capture-report``,
-``runs/capture/R11_capture_report.txt``), and flat timing of the same run gives the same figures. The
-data-to-clock spread is taken over each lane's 65 capture flops (``rx_data`` and ``rx_valid``), and the slack is timed
-against the window at the pins with the block's uncertainty and derates. The four lanes share one partition netlist and
-each top pin drives its partition's pin directly, so they differ by less than 1 ps.
+The per-lane figures below come from run R12. The SS column is the capture report's (``make capture-report``,
+``build/checks/capture_report_SS.txt``, not committed), which flat timing of the same run repeats, and the FF column is
+flat timing's (``runs/flat/R12_report.txt``). The data-to-clock spread is taken over each lane's 65 capture flops
+(``rx_data`` and ``rx_valid``), and the slack is timed against the window at the pins with the block's uncertainty and
+derates. The four lanes share one partition netlist and each top pin drives its partition's pin directly, so they differ
+by less than 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -297,24 +304,31 @@ each top pin drives its partition's pin directly, so they differ by less than 1 
      - FF
    * - rx_clk insertion, pin to every rx_clk register (114 per lane)
      - 120 to 220 ps
-     - 168.4 to 208.4 ps
-     - 122.6 to 156.3 ps
+     - 168.3 to 220.9 ps (missed)
+     - 116.7 to 167.6 ps (missed)
    * - rx_clk insertion, pin to the FIFO write clock
      - 120 to 220 ps
-     - 176.0 to 202.3 ps
-     - 125.4 to 144.5 ps
+     - 182.4 to 211.2 ps
+     - 134.3 to 155.7 ps
    * - data-to-clock spread over the capture flops
      - at most 50 ps
-     - 30.2 to 30.4 ps
-     - 10.0 to 10.4 ps
+     - 28.3 to 28.7 ps
+     - 14.6 to 14.8 ps
    * - capture setup slack against the window
      - at least 0
-     - 662.2 to 662.5 ps
-     - 709.2 to 709.3 ps
+     - 645.0 to 645.2 ps
+     - 705.1 to 705.4 ps
    * - capture hold slack against the window
      - at least 0
-     - 456.9 to 457.0 ps
-     - 454.7 ps
+     - 469.6 to 469.9 ps
+     - 453.9 to 454.1 ps
+
+The capture flops and the FIFO write clock are inside the window in every lane. The insertion misses on two leaf groups
+of FIFO registers in each partition's rx_clk tree, the group with the write-flush synchronizer (latest at SS) and the
+group of drop counters beside the return driver (earliest at FF). The partition's own clock report of run R12
+(``runs/release_1_2/hbe_chan_clock_report.txt``) shows the same two leaves against the partition's share of the
+window, 120 to 214 ps from its pin: 219.3 ps at SS and 114.9 ps at FF. Its capture column stays at 175.8 to 212.7 ps
+at SS and 131.9 to 161.4 ps at FF.
 
 Resets
 ------
@@ -361,45 +375,43 @@ The block has 24 chains, each on one functional clock and all shifted on test_cl
 low), so only the routed netlists have them. The reset synchronizers' flops are left off the chains. Only shift is a
 constrained mode of the block, and scan capture timing is not part of the hand-off.
 
-Every chain stays on one clock tree, so no chain needs a lockup latch. The partition's three core_clk chains come out
-inverted at ``scan_out``, and a pattern must expect the complement of what it shifted in there.
+Every chain stays on one clock tree, so no chain needs a lockup latch. The third core_clk chain of each partition
+comes out inverted at ``scan_out``, and a pattern must expect the complement of what it shifted in there.
 
 The lengths and polarities in the table are those of the scan description that ``make handoff`` traced through both
-routed databases of run T10 (``scripts/handoff_scan.py``, copied to ``runs/handoff/T10_olearia_hbe_scan.txt``), 20,424
-scan flops in all. Run R11 traced its own description into ``build/handoff/olearia_hbe_scan.txt``, which is not
-committed, and that file is the one to use with the release 1.1 views. R11's scan shift simulation passed on all 24
-chains in 1,187 cycles, which is its longest chain plus 150, so the longest chain has 1,037 flops as in T10. Flat timing
-counts 256 more core_clk registers in R11 than in T10 (19,550 against 19,294), the size of the east pin channel's
-pending copy, which T10 did not have, so the top's core_clk chains are longer in R11 than the T10 lengths below.
+routed databases of run R12 (``scripts/handoff_scan.py``, ``build/handoff/olearia_hbe_scan.txt``, not committed),
+20,752 scan flops in all. That file is the one to use with the release 1.2 views. The stitch takes each top chain's
+clock from the netlist, so the hclk chain's index can move from one run to the next (chain 18 in run T10, chain 19 in
+run R12).
 
 =====  ===============  ================  ===========  ================  =======  =======  ========
 chain  scan in          scan out          level        functional clock  length   lockup   scan_out
-                                                                         in T10   latches  polarity
+                                                                         in R12   latches  polarity
 =====  ===============  ================  ===========  ================  =======  =======  ========
-0      ``scan_in[0]``   ``scan_out[0]``   ``u_chan0``  core_clk          1,037    0        inverted
-1      ``scan_in[1]``   ``scan_out[1]``   ``u_chan0``  core_clk          1,037    0        inverted
-2      ``scan_in[2]``   ``scan_out[2]``   ``u_chan0``  core_clk          1,037    0        inverted
+0      ``scan_in[0]``   ``scan_out[0]``   ``u_chan0``  core_clk          1,042    0        same
+1      ``scan_in[1]``   ``scan_out[1]``   ``u_chan0``  core_clk          1,042    0        same
+2      ``scan_in[2]``   ``scan_out[2]``   ``u_chan0``  core_clk          1,043    0        inverted
 3      ``scan_in[3]``   ``scan_out[3]``   ``u_chan0``  rx_clk[0]         110      0        same
-4      ``scan_in[4]``   ``scan_out[4]``   ``u_chan1``  core_clk          1,037    0        inverted
-5      ``scan_in[5]``   ``scan_out[5]``   ``u_chan1``  core_clk          1,037    0        inverted
-6      ``scan_in[6]``   ``scan_out[6]``   ``u_chan1``  core_clk          1,037    0        inverted
+4      ``scan_in[4]``   ``scan_out[4]``   ``u_chan1``  core_clk          1,042    0        same
+5      ``scan_in[5]``   ``scan_out[5]``   ``u_chan1``  core_clk          1,042    0        same
+6      ``scan_in[6]``   ``scan_out[6]``   ``u_chan1``  core_clk          1,043    0        inverted
 7      ``scan_in[7]``   ``scan_out[7]``   ``u_chan1``  rx_clk[1]         110      0        same
-8      ``scan_in[8]``   ``scan_out[8]``   ``u_chan2``  core_clk          1,037    0        inverted
-9      ``scan_in[9]``   ``scan_out[9]``   ``u_chan2``  core_clk          1,037    0        inverted
-10     ``scan_in[10]``  ``scan_out[10]``  ``u_chan2``  core_clk          1,037    0        inverted
+8      ``scan_in[8]``   ``scan_out[8]``   ``u_chan2``  core_clk          1,042    0        same
+9      ``scan_in[9]``   ``scan_out[9]``   ``u_chan2``  core_clk          1,042    0        same
+10     ``scan_in[10]``  ``scan_out[10]``  ``u_chan2``  core_clk          1,043    0        inverted
 11     ``scan_in[11]``  ``scan_out[11]``  ``u_chan2``  rx_clk[2]         110      0        same
-12     ``scan_in[12]``  ``scan_out[12]``  ``u_chan3``  core_clk          1,037    0        inverted
-13     ``scan_in[13]``  ``scan_out[13]``  ``u_chan3``  core_clk          1,037    0        inverted
-14     ``scan_in[14]``  ``scan_out[14]``  ``u_chan3``  core_clk          1,037    0        inverted
+12     ``scan_in[12]``  ``scan_out[12]``  ``u_chan3``  core_clk          1,042    0        same
+13     ``scan_in[13]``  ``scan_out[13]``  ``u_chan3``  core_clk          1,042    0        same
+14     ``scan_in[14]``  ``scan_out[14]``  ``u_chan3``  core_clk          1,043    0        inverted
 15     ``scan_in[15]``  ``scan_out[15]``  ``u_chan3``  rx_clk[3]         110      0        same
-16     ``scan_in[16]``  ``scan_out[16]``  top level    core_clk          976      0        same
-17     ``scan_in[17]``  ``scan_out[17]``  top level    core_clk          976      0        same
-18     ``scan_in[18]``  ``scan_out[18]``  top level    hclk              708      0        same
-19     ``scan_in[19]``  ``scan_out[19]``  top level    core_clk          976      0        same
-20     ``scan_in[20]``  ``scan_out[20]``  top level    core_clk          976      0        same
-21     ``scan_in[21]``  ``scan_out[21]``  top level    core_clk          976      0        same
-22     ``scan_in[22]``  ``scan_out[22]``  top level    core_clk          976      0        same
-23     ``scan_in[23]``  ``scan_out[23]``  top level    core_clk          976      0        same
+16     ``scan_in[16]``  ``scan_out[16]``  top level    core_clk          1,014    0        same
+17     ``scan_in[17]``  ``scan_out[17]``  top level    core_clk          1,014    0        same
+18     ``scan_in[18]``  ``scan_out[18]``  top level    core_clk          1,014    0        same
+19     ``scan_in[19]``  ``scan_out[19]``  top level    hclk              708      0        same
+20     ``scan_in[20]``  ``scan_out[20]``  top level    core_clk          1,014    0        same
+21     ``scan_in[21]``  ``scan_out[21]``  top level    core_clk          1,014    0        same
+22     ``scan_in[22]``  ``scan_out[22]``  top level    core_clk          1,014    0        same
+23     ``scan_in[23]``  ``scan_out[23]``  top level    core_clk          1,012    0        same
 =====  ===============  ================  ===========  ================  =======  =======  ========
 
 Power
@@ -409,7 +421,7 @@ The supply nets are ``VDD`` and ``VSS``, nominally 0.7 V. The chip feeds each ra
 16 um pads, landing on the block's M9 straps. ``VDD`` pads are centred at (25 + 50i, 25 + 50j) um and ``VSS`` pads at
 (50 + 50i, 50 + 50j) um for whole i and j from 0, which gives 40 ``VDD`` and 30 ``VSS`` sites with no pad over the
 notch. The static drop analysis assumes exactly these sites, each feeding the M9 straps of its rail under the pad at
-spots 4 um apart (the 400 points for ``VDD`` and 300 for ``VSS`` of run R11's sign-off). Below the bumps the top level
+spots 4 um apart (400 points for ``VDD`` and 300 for ``VSS``). Below the bumps the top level
 has its mesh on M8 and M9 and straps on M5 to M7, and each partition has M5 straps over M1 and M2 followpins.
 
 The specification's 3% static drop per rail is measured from the bump sites and shared as 2.0% at the top and 1.0% in
@@ -430,27 +442,29 @@ The static drop of each level, as ``signoff`` measures it, is an estimate, becau
      - Run
    * - top level
      - ``VDD``
-     - 0.91% (6.4 mV)
+     - 0.91% (6.36 mV)
      - 2.0%
-     - R11
+     - R12
    * - top level
      - ``VSS``
-     - 1.56% (11.0 mV)
+     - 1.56% (10.9 mV)
      - 2.0%
-     - R11
+     - R12
    * - ``hbe_chan``
      - ``VDD``
-     - 0.79%
+     - 0.79% (5.5 mV)
      - 1.0%
-     - R11
+     - R12
    * - ``hbe_chan``
      - ``VSS``
-     - 0.81%
+     - 0.81% (5.7 mV)
      - 1.0%
-     - R11
+     - R12
 
-The two levels' figures add up to 1.70% on ``VDD`` and 2.37% on ``VSS``, within the 3%. R11's reports do not say where
-the worst point of each level lies.
+In the partition the worst point of both rails lies at the FIFO register file (13.252, 39.84 um), as the partition's
+sign-off of run R12 reports it. At the top the worst VDD point is at ``u_chan0`` (44.988, 46.71 um) and the worst VSS
+point at SRAM ``u_map_ram6`` (335.887, 46.224 um). Summed over both levels the drop is 1.70% on VDD and 2.37% on VSS,
+within the 3% per rail.
 
 The power figure comes from the top testbench's workload run, which streams all four lanes at one word per rx_clk cycle
 with the map enabled, with activity counted from 632.5 to 4,759.1 ns and applied at TT in func mode. It is an estimate,
@@ -465,11 +479,11 @@ cell delays.
      - Figure
      - Run
    * - whole block, each partition counted with its own run's figure
-     - 157.6 mW
-     - R11
+     - 157.8 mW
+     - R12
    * - each ``hbe_chan``, in its own workload run
      - 15.3 mW
-     - R11
+     - R12
 
 Hand-off views
 --------------
@@ -520,20 +534,46 @@ Some findings go with the views:
 - Each port budget in the stand-alone SDC refers to the register nearest the mean clock arrival at SS, TT and FF
   together, while sign-off picks that register for each corner alone.
 
-On run R11 every view of both levels read back (the hand-off step passed, ``runs/release_1_1/summary.txt``). Its
-read-back lines were not committed, so the slack that the read-back recorded with each SDC is not given here. The
-read-back judges the constraints by a clean ``check_setup``, not the slack. The SDC files were read back at SS only,
-not on the flat netlist of both levels, and the Liberty models were not compared with the layout's timing.
+On run R12 every view of both levels read back (``build/handoff/readback.txt``). Each SDC came back with a clean
+``check_setup`` and the following worst slack at SS, which the read-back records but does not judge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Read-back at SS, run R12
+     - Mode
+     - Setup
+     - Hold
+   * - ``olearia_hbe_func.sdc``
+     - func
+     - +21.0 ps
+     - +25.6 ps
+   * - ``olearia_hbe_shift.sdc``
+     - shift
+     - +5,123.1 ps
+     - +18.4 ps
+   * - ``hbe_chan_func.sdc``
+     - func
+     - +39.5 ps
+     - +36.9 ps
+   * - ``hbe_chan_shift.sdc``
+     - shift
+     - +5,697.5 ps
+     - +12.2 ps
+
+The SDC files were read back at SS only, not on the flat netlist of both levels, and the Liberty models were not
+compared with the layout's timing.
 
 Known misses
 ------------
 
-Both levels pass sign-off in run R11 (``runs/signoff/hbe_chan_R11.txt`` and ``runs/signoff/olearia_hbe_R11.txt``).
-The top level's worst figures there are setup +15.1 ps at SS and hold +5.6 ps at FF in func, shift hold +26.8 ps at
-SS, and a worst slew of 0.280 ns at SS and 0.292 ns at FF against the 0.32 ns limit. The partition keeps +34.8 ps of
-setup at SS, +12.0 ps of func hold at FF and +6.4 ps of shift hold at FF
-(``runs/release_1_1/hbe_chan_worst_paths.txt``). One target of the specification is missed, and it stands in the
-project's pending list.
+The partition passes sign-off in run R12 (``runs/signoff/hbe_chan_R12.txt``) with +39.5 ps of setup at SS, +12.4 ps
+of func hold at FF and +2.4 ps of shift hold at FF. The top level's flow ends with setup +21.0 ps at SS and hold
++5.0 ps at FF in func (``build/olearia_hbe/reports/final_summary.txt``), and its sign-off result is given at the top of
+these notes. Flat timing of run R12 meets setup and hold across the hierarchy in both modes (func setup +21.0 ps at SS
+and hold +4.9 ps at FF, shift hold +25.6 ps at SS and +4.9 ps at FF). The following targets of the specification are
+missed, and they stand in the project's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -543,22 +583,29 @@ project's pending list.
      - Miss
      - Run
    * - flat timing
-     - core_clk skew through the hierarchy 127.7 ps at SS against 100 ps (77.8 ps at FF), from the partitions'
-       registers at 392.9 ps to the east pin channel's pending copy at 520.6 ps. The east channel's registers are
-       clocked through a driver in the west channel and a channel buffer 75 um east of it, one level and a crossing
-       behind the west channel's registers. Setup, hold, core_clk insertion, rx_clk insertion and the capture limits
-       pass in the same flat run (``runs/flat/R11_report.txt``).
-     - R11
+     - core_clk skew through the hierarchy 115.4 ps at SS against 100 ps (75.7 ps at FF), registers from 388.5 to
+       503.9 ps after the pin at SS (``runs/flat/R12_report.txt``). The insertion limit is met.
+     - R12
+   * - flat timing
+     - rx_clk insertion from the block pin 220.9 ps at SS against 220 ps and 116.7 ps at FF against 120 ps, on two
+       leaf groups of FIFO registers in every lane (``runs/flat/R12_report.txt``). The capture flops, their spread and
+       their slack against the window pass.
+     - R12
+   * - partition clock report
+     - the same two leaves miss the partition's share of the rx_clk window, 219.3 ps at SS against 214 ps and
+       114.9 ps at FF against 120 ps (``runs/release_1_2/hbe_chan_clock_report.txt``, record *Partition rx_clk tree
+       after the release 1.2 RTL*)
+     - R12
 
-The skew is inside the block. Flat timing of run R11 meets setup and hold across the hierarchy in both modes (func
-setup +15.1 ps at SS, hold +5.6 ps at FF, shift hold +26.8 ps at SS and +5.6 ps at FF), and its sign-off meets the
-port budgets above.
+Every miss is inside the block. The rx_clk leaves are sized by script on placement estimates, which cannot place a
+leaf within a few ps, so sizing them on the routed database from extracted arrivals is the next step.
 
-The README lists some further open points. The top level has 58,786 cells routed in run R11, about 3.7 times its first
-estimate of 16,000, and the whole block has 168,046 (four partitions of 27,315), against the statement's total of
-about 112,000 placed cells. In R11's flat timing the earliest rx_clk register at FF sees the edge 122.6 ps after the
-pin, 2.6 ps above the 120 ps floor. Four mutants survive sign-off's mutation check in R11 (``guard_update`` and
-``filter_reset_n`` stuck at 1 in the partition, ``gate_reset_n`` and ``capture_enable`` stuck at 1 at the top), and
-all four are proved equivalent at the ports under the proof harnesses' stated constraints. The top level's stitch
-writes no chain list, so the scan description traces the top's eight chains from the netlist and compares only the
-partition's chains with a list.
+In run R12 the scan shift simulation passes through all 24 chains (1,193 cycles, 0 mismatches), the SLVT share is
+15.73% in the partition and 4.55% at the top, and the widest channel between partitions is 8.10 um.
+
+The README lists some further open points. The top level has 59,642 cells routed in run R12, and the whole block
+170,054 (four partitions of 27,603), against the statement's total of about 112,000 placed cells. Four mutants survive
+sign-off's mutation check in R12 (``guard_update`` and ``filter_reset_n`` stuck at 1 in the partition,
+``gate_reset_n`` and ``capture_enable`` stuck at 1 at the top). Each is proved equivalent at the ports under the
+harnesses' stated constraints by ``tb/proofs/run_proofs.sh``, which was run again on the release 1.2 RTL. The top level's stitch writes no chain list, so the scan description traces the top's eight chains
+from the netlist and compares only the partition's chains with a list.

@@ -227,8 +227,8 @@ address and 16 enable pins), and not the 2,048 data pins. The cost is a 256-bit 
 beside each macro. The east channel's SRAMs (4 to 7) take the pending data from a copy of the pending register that
 loads only their words, so that only M4's data crosses the SRAM columns, as the one shared bus did before. With both
 buses crossing, global routing overflowed on M6 over SRAMs 2 and 3 (2,058 of 2,810 overflowing edges after five
-rip-up passes, run T12). Release 1.0 still had one shared data bus chosen through M1's compare, which missed setup
-by 21.9 ps at SS (run T10, design reviews DR-23 and DR-24).
+rip-up passes, run T12). One shared data bus chosen through M1's compare, as first built, missed setup by 21.9 ps
+at SS (run T10, design reviews DR-23 and DR-24).
 
 Sector interleave
 ~~~~~~~~~~~~~~~~~
@@ -429,8 +429,8 @@ each FIFO SRAM are therefore clocked about 60 ps ahead of the registers that dri
 instead of with hold buffers on some 2,100 map SRAM inputs (about five each). The read paths gain those 60 ps and the SRAM input
 paths lose them, which is acceptable because the inputs are driven from registers in the channels beside the
 macros. Note that this 60 ps is intended skew. If the flat skew figure includes the SRAM clock pins, the rest of the
-tree has only about 40 ps. As built, the top's map SRAMs run 35 ps ahead instead (run T10), because the write data
-missed setup at 60 ps while the read side had 63 ps to spare, and the flat skew figure leaves the SRAM clock pins out.
+tree has only about 40 ps. The top's map SRAMs run 35 ps ahead instead, because at 60 ps the write data missed
+setup while the read side had 63 ps to spare (run T8), and the flat skew figure leaves the SRAM clock pins out.
 
 Resets
 ------
@@ -609,12 +609,12 @@ Budgets
      - Budget
    * - Cells
      - 24,000 per partition was planned, and ``RANK_DEPTH`` 20 comes nearest (24,618 cells in synthesis, 23,005
-       placed, runs/ record of the depth sweep). The top was first estimated at 16,000 and then at about 20,000 from
-       its register list. Its first synthesis gives 43,078 cells (38,487 without buffers) for 7,547 registers,
+       placed, runs/ record of the depth sweep). The top was estimated at 16,000 and synthesizes to well over 40,000,
        because nearly every register has an enable and a synchronous reset, each a cell of its own in this kit, and
-       the map datapath is 256 bits wide. The corrected total is about 135,000 placed against the 112,000 of the
-       statement of work. The locked settings are 48,000 and 32,000, and sign-off's size check allows 1.5 times the
-       setting, 72,000 and 48,000 logic cells. Neither level is padded or cut to meet a figure.
+       the map datapath is 256 bits wide. The statement of work's total of about 112,000 placed cells is therefore
+       exceeded (the routed counts are under "As built"). The locked settings are 48,000 and 32,000, and sign-off's
+       size check allows 1.5 times the setting, 72,000 and 48,000 logic cells. Neither level is padded or cut to
+       meet a figure.
    * - SLVT share
      - at most 35% of cells at each level, LVT elsewhere, RVT allowed for hold and leakage
    * - Merge loop
@@ -674,61 +674,66 @@ In shift mode every port gets 4,000 ps (40% of the test_clk period) outside.
 As built
 --------
 
-The figures in this section come from run R11, release 1.1, which built both levels from a clean clone and signed
-both off. Timing through the SRAMs rests on the kit's typical-only models, so it is an estimate.
+The figures in this section come from run R12, release 1.2. The partition is signed off in that run
+(``SIGNOFF PASS``, 28 checks), and so is the top level (``SIGNOFF PASS``, 29 checks).
+
+Flat timing fails on the core_clk skew and on the rx_clk window, as given below. Timing through the SRAMs rests on
+the kit's typical-only models, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - ``hbe_chan`` (R11)
-     - ``olearia_hbe`` (R11)
+     - ``hbe_chan`` (R12)
+     - ``olearia_hbe`` (R12)
    * - outline
      - 80.46 by 80.46 um (6,473.8 um2)
      - L in a 354.24 by 356.40 um box (126,251 um2), notch from (212.54, 196.56)
    * - starting utilization (floorplan stage)
-     - 53.9%
+     - 54.1%
      - 51.9% of the L in run T3, not measured again
    * - cells synthesized, routed
-     - 24,617, 27,315
-     - 46,338, 58,786
+     - 24,685, 27,603
+     - 50,508, 59,642
    * - standard-cell area, routed
-     - 3,573.5 um2
-     - 8,044.1 um2
+     - 3,597.6 um2
+     - 8,043.7 um2
    * - SLVT share, routed
-     - 15.54%
-     - 4.66%
-   * - setup WNS at SS, hold WNS at FF (sign-off, func)
-     - +34.8 ps, +12.0 ps
-     - +15.1 ps, +5.6 ps
+     - 15.73%
+     - 4.55%
+   * - setup WNS at SS, hold WNS at FF (func), sign-off
+     - +39.5 ps, +12.4 ps
+     - +21.0 ps, +4.9 ps
+   * - setup WNS at SS, hold WNS at FF (func), flow's final report
+     - +39.5 ps, +11.2 ps
+     - +21.0 ps, +5.0 ps
 
 The clock trees as built:
 
 * ``rx_clk`` in the partition: a port buffer at the pin, the test clock mux, a return driver and eight leaf drivers
-  sized by script, which reach every rx_clk register 168.4 to 208.4 ps after the block pin at SS and 122.6 to
-  156.3 ps at FF in flat timing.
-* ``core_clk`` at the top: the test clock mux held beside the ``core_clk`` and ``test_clk`` pins, three delay
+  of BUFx4f to BUFx24, sized by script on placement estimates. In flat timing they reach the rx_clk registers
+  168.3 to 220.9 ps after the block pin at SS and 116.7 to 167.6 ps at FF, which misses the window on two leaves of
+  FIFO registers, the write-flush synchronizer's late at SS and the drop counters' beside the return driver early at
+  FF. The capture column stays inside the window.
+* ``core_clk`` at the top: the test clock mux held beside the ``core_clk`` and ``test_clk`` pins, two delay
   buffers, then the tree builder's tree for the top's registers, with channel buffers on the tree nets into the map
   channels. The partitions hang on an SLVT trunk by script from the pin (root, one repeater, middle driver and branch
   drivers of BUFx12f), and a copy of that trunk from the ``test_clk`` pin feeds their ``test_clk`` pins. Flat over
-  both levels the registers see the edge 392.9 to 520.6 ps after the pin at SS (skew 127.7 ps) and 248.6 to
-  326.4 ps at FF (skew 77.8 ps), against 600 ps and 100 ps. The earliest are the partitions' registers, and the
-  latest the east pin channel's pending copy, which hangs on a driver in the west channel and a channel buffer 75 um
-  east of it.
-* M1's compare registers (word and valid of M1 to M4, the run and the pending write) hang on drivers of their own,
-  at most 16 registers each, aimed 20 ps ahead of the register mean at the tree stage. The design's worst setup path
-  launches from one of them (``m1_word[8]``, clocked 449.0 ps after the pin at SS in sign-off) into the pending
-  data's load enable.
+  both levels the registers see the edge 388.5 to 503.9 ps after the pin at SS (skew 115.4 ps) and 240.4 to
+  316.2 ps at FF (skew 75.7 ps), against 600 ps and 100 ps.
+* M1's compare registers (word and valid of M1 to M4, the run and the pending write) and M4's one-hot macro register
+  hang on select drivers of their own, at most 16 registers each, aimed 20 ps ahead of the register mean at the tree
+  stage. The flow's worst setup path at SS launches from one of them (``u_map/m4_word[9]``, clocked 426.1 ps after the
+  pin) into M2's forwarded data.
 * ``hclk``: the test clock mux beside the pins and nine delay buffers, which hold the hclk registers back until, as
   the tree stage estimates it, their mean is no more than 15 ps under the core_clk registers' mean. In shift both
   trees run on ``test_clk``, and hclk registers drive core_clk ones.
-* The map SRAM clocks hang on the register tree 35 ps ahead of the registers that drive them, cut from the planned
-  60 ps because run T8's write data missed setup while the read side had 63 ps to spare. Flat timing puts the 12
-  SRAM and register-file clock pins at 319.4 to 506.3 ps at SS, and leaves them out of the skew.
+* The map SRAM clocks hang on the register tree 35 ps ahead of the registers that drive them (see "core_clk
+  insertion and SRAM clocks"). Flat timing puts the 12 SRAM and register-file clock pins at 318.3 to 472.8 ps at SS
+  and leaves them out of the skew.
 
-The margins that this leaves are small. The partition keeps 34.8 ps of setup and 6.4 ps of hold at sign-off (hold
-in shift at FF), and its earliest rx_clk register at FF is 2.6 ps above the 120 ps limit in flat timing. The top
-keeps 15.1 ps of setup at SS, on the pending data's load enable, 5.6 ps of hold at FF in both modes, and its worst
-slew (0.292 ns at FF) is 0.028 ns under the limit. The flat core_clk skew misses its limit by 27.7 ps at SS, and the latest register leaves 79.4 ps under
-the insertion limit.
+The margins that this leaves are small. The partition keeps 39.5 ps of setup and 2.4 ps of hold at sign-off (hold
+in shift at FF), and its rx_clk leaves miss their share of the window by 5.3 ps at SS and 5.1 ps at FF. The top keeps
+21.0 ps of setup at SS and 5.0 ps of hold at FF in its flow's final report. The flat core_clk skew misses its limit by
+15.4 ps at SS, and the latest register leaves 96.1 ps under the insertion limit.

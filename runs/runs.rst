@@ -75,6 +75,23 @@ T22    olearia_hbe  global route         -1.1 ps       -1 ps         +1.8 ps    
 T23    olearia_hbe  routed, ECO, shift   +16.2 ps      0             +2.1 ps      0         0        8,079 um2
                     ECO (T23 patch;      (stage)                      (stage)
                     flat skew 136.6 ps)
+P6     hbe_chan     sign-off failed on   +39.7 ps      0             +11.2 ps     0         0        3,598 um2
+                    slack (shift hold
+                    -3.4 ps at FF)
+P7     hbe_chan     routed (return y     +40.1 ps      0             +12.4 ps     0         0        -
+                    64, BUFx2 leaf)
+P8     hbe_chan     sign-off failed on   +36.1 ps      0             +1.8 ps      0         0        3,597 um2
+                    clock slew (return   (sign-off)                   (shift)
+                    y 61, BUFx2 leaf)
+P9     hbe_chan     signed off (release  +39.5 ps      0             +2.4 ps      0         0        3,598 um2
+                    1.2; rx window       (sign-off)                   (shift)
+                    missed)
+T24    olearia_hbe  global route on P6    -8.7 ps       -19.5 ps      +14.0 ps     0         -        8,035 um2
+                    (stopped)
+R12    both levels  release 1.2: signed  +21.0 ps      0             +4.9 ps      0         0        8,044 um2
+                    off, both levels     (sign-off)                   (sign-off)
+                    (53e3b92, top from
+                    placement, 123 min)
 =====  ===========  ===================  ============  ============  ===========  ========  =======  ==========
 
 Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rst`` (P2, P3),
@@ -91,10 +108,14 @@ report in ``flat/T15_report.txt``),
 ``2026-12-27_release_1_1.rst`` (R11, release 1.1: summary, worst paths and sign-off logs in ``release_1_1/`` and
 ``signoff/``, flat report in ``flat/R11_report.txt``, capture report in ``capture/R11_capture_report.txt``),
 ``2026-12-27_channel_clock_buffers.rst`` (T22 and T23, flat report in ``flat/T23_report.txt``, patch in
-``patches/T23_channel_clock_buffers.patch``, not applied).
+``patches/T23_channel_clock_buffers.patch``, not applied),
+``2026-12-28_partition_rx_tree.rst`` (P6 to P9 and T24), ``2026-12-28_release_1_2.rst`` (R12, release 1.2: summary,
+worst paths and the partition's clock report in ``release_1_2/``, sign-off logs in ``signoff/``, flat report in
+``flat/R12_report.txt``, capture report in ``capture/R12_capture_report.txt``).
 Pictures: ``img/hbe_chan_placed.png`` (P1), ``img/hbe_chan_final.png`` (P5), ``img/olearia_hbe_placed.png`` (T3),
 ``img/olearia_hbe_final.png`` (T4), ``img/olearia_hbe_final_T8.png`` (T8), ``img/olearia_hbe_final_T10.png`` (T10),
-``img/olearia_hbe_final_T15.png`` (T15).
+``img/olearia_hbe_final_T15.png`` (T15), ``img/olearia_hbe_final_R11.png`` (R11), ``img/olearia_hbe_final_R12.png``
+(R12).
 
 Full ``signoff run`` results: P3 failed slack, clocks and electrical; P4 failed slack (shift-mode hold, -6.1 ps);
 P5 passed (``signoff/hbe_chan_P5.txt``).

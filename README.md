@@ -7,70 +7,70 @@ samples and run every pixel through a 20-entry sliding rank filter. The top leve
 channels by sample tag, drives the 4x56-bit baseline stream to the defect classifier and accumulates a polar haze map
 of 4,096 cells in eight 256x256 SRAMs, read over AHB-Lite.
 
-![Top level routed](runs/img/olearia_hbe_final_R11.png)
+![Top level routed](runs/img/olearia_hbe_final_R12.png)
 
-*Top level routed (run R11, the release 1.1 run): the four partitions on the west edge, the SRAM array under the
+*Top level routed (run R12, the release 1.2 run): the four partitions on the west edge, the SRAM array under the
 notch with the map logic in its pin channels, and the M5 to M7 wiring over the SRAMs.*
 
-**Release 1.1: both levels signed off; one project check misses.** Release 1.1 is run R11, one `make signoff` in a
-fresh clone at commit 78dfbac with an empty build folder and no step run by hand, 234 minutes in all (record
-*Release 1.1*, `runs/release_1_1/`). Both levels end `SIGNOFF PASS`: the partition `hbe_chan` with 28 checks passed,
-the top `olearia_hbe` with 29 (setup +15.1 ps at SS, hold +5.6 ps at FF, shift hold +26.8 ps at SS, worst slew
-0.280 ns at SS and 0.292 ns at FF, 0 routing violations, IR drop 0.91% on VDD and 1.56% on VSS). Both levels'
-figures are recorded in `runs/signoff.csv` by that run. Of the project's own checks, the hand-off, the partition's
-clock report and floorplan check, the per-lane capture report, scan shift through all 24 chains, the four-state
-reset runs, SLVT share and channel widths pass, and flat timing fails on one limit: core_clk skew through the
-hierarchy is 127.7 ps at SS against 100 ps (77.8 ps at FF), from the partitions' registers at 392.9 ps to the east
-pin channel's pending copy at 520.6 ps. Setup, hold, insertion and the rx_clk limits pass in flat timing too. The
-work is therefore not accepted yet: the statement asks for the skew limit through the hierarchy, and the item
-stays open in `signoff/pending` and under *Open items*.
+**Release 1.2: both levels signed off; three project checks miss.** Release 1.2 is run R12, `make signoff` in a
+clone of main at commit 53e3b92, started at 03:45 UTC and ended at 07:14 UTC (208 minutes). It is not a run from an
+empty build folder: the partition's stages came from run P9's build folder, made from the same files and settings
+on the same 8 threads, so the stage runner found them unchanged and `make signoff` ran the partition's sign-off and
+checks on them, and the top from global placement on (the top's synthesis, floorplan and grid were unchanged from an
+earlier start in the same clone). The partition's runs P6 to P9 (record *Partition rx_clk tree after the release
+1.2 RTL*) took the rx_clk tree to sign-off after the release 1.2 RTL moved its registers. Both levels end
+`SIGNOFF PASS`: the partition `hbe_chan` with 28 checks passed, the top `olearia_hbe` with 29 (setup +21.0 ps at
+SS, hold +4.9 ps at FF, shift hold +18.6 ps at SS, +4.9 ps at FF, worst slew 0.255 ns at SS and 0.272 ns at FF, 0 routing violations, IR drop 0.91% on VDD and 1.56% on VSS). Both
+levels' figures are recorded in `runs/signoff.csv` by that run. Of the project's own checks, the hand-off, the
+partition's floorplan check, scan shift through all 24 chains, the four-state reset runs, SLVT share and channel
+widths pass. Three fail:
 
-The run reproduced trial T15: the top's synthesized and routed netlists are byte for byte those of T15, and the
-stage summaries after global route, detailed route and the end of the flow read the same figures.
+- flat timing: core_clk skew through the hierarchy is 115.4 ps at SS against 100 ps (75.7 ps at FF), registers
+  from 388.5 to 503.9 ps;
+- flat timing and the per-lane capture report: one group of FIFO registers in every lane is outside the rx_clk
+  window from the block pin (220.9 ps at SS against 220 ps, 116.7 ps at FF against 120 ps); the 65 capture flops
+  of every lane are inside it, with a spread of at most 28.7 ps at SS and 14.8 ps at FF and at least 453.9 ps of slack;
+- the partition's clock report: the same two rx_clk leaves miss the partition's share of that window (219.3 ps at
+  SS against 214 ps, 114.9 ps at FF against 120 ps).
 
-Release 1.0 (run T10) signed off the partition only; the top failed slack (setup -21.9 ps at SS on 43 SRAM
-write-data inputs, shift hold -26.9 ps, shift removal -5.4 ps) and electrical (17 pins over the 0.32 ns slew limit).
-Since then each map SRAM takes its write data from registered state, and the east pin channel's SRAMs take the
-pending data from a copy of their own (change after the freeze, below); M2's mux sums the east SRAMs' read data
-on their own, so that 256 wires cross the SRAM columns in place of 1,024; every top stage after the tree reads its
-parasitics before the SDC; a shift ECO stage times each corner alone on the extraction, as sign-off does, and
-repairs shift hold, removal and the scan enables; slew repair reaches the nets that both modes hold constant, the
-scan enable tree is cut into clusters of at most 16 SE pins, and the global-route estimate uses a layer RC fitted
-to T10's extraction. The latest registers are now the east pending copy's; T10, before that copy existed, had a
-skew of 82.7 ps.
+The work is therefore not accepted yet, and the three items stay open in `signoff/pending` and under *Open items*.
+Release 1.2 fixes six faults of release 1.1 against the interface specification (below, *RTL freeze*).
+
+Release 1.1 (run R11, commit 78dfbac) signed off both levels with a flat skew of 127.7 ps and met the rx_clk
+window; its records are kept in `runs/release_1_1/`.
 
 ## Targets and results
 
-Every figure in this table comes from run R11 (release 1.1), except the starting utilization of the top and the
+Every figure in this table comes from run R12 (release 1.2), except the starting utilization of the top and the
 latency by construction, which that run does not measure.
 
-| target (statement of work) | limit | measured in R11 |
+| target (statement of work) | limit | measured in R12 |
 |---|---|---|
 | throughput per lane | 1 word per rx_clk cycle | 1.0 in both benches' workload runs (sign-off bench check, both levels) |
 | outline | 6,474 um2 partition, 126,252 um2 top (fixed at the RTL freeze) | 6,473.8 um2 (80.46 by 80.46 um) and 126,251 um2 (354.24 by 356.40 um box of the L), from sign-off and the hand-off's outline |
-| partition cells | about 24,000 | 24,617 synthesized, 27,315 routed with clock tree, hold and port buffers |
-| top-level cells | about 16,000 planned | 46,338 synthesized, 58,786 routed (8,044 um2 of cells) |
-| partition sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks: setup +34.8 ps, hold +6.4 ps, DRC, LVS, IR drop 0.79% VDD and 0.81% VSS, power 15.3 mW |
-| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks, among them slack, electrical, DRC, LVS, clocks, sdc, crossings, equivalence, gate simulation, coverage, mutants, grid, IR drop, routing; power 157.6 mW (estimate) |
-| top setup and hold, func, routed and extracted | met | setup +15.1 ps SS, +276.3 ps FF; hold +20.3 ps SS, +5.6 ps FF (`runs/release_1_1/olearia_hbe_worst_paths.txt`) |
-| top hold, shift, sign-off | met | +26.8 ps SS, +5.6 ps FF |
-| slew, capacitance, fanout | kit and SDC limits | worst slew 0.280 ns at SS and 0.292 ns at FF against 0.32 ns; electrical check PASS |
+| partition cells | about 24,000 | 24,685 synthesized, 27,603 routed with clock tree, hold and port buffers |
+| top-level cells | about 16,000 planned | 50,508 synthesized, 59,642 routed (8,043.7 um2 of cells) |
+| partition sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks: setup +39.5 ps, hold +2.4 ps, DRC, LVS, IR drop 0.79% VDD and 0.81% VSS, power 15.3 mW |
+| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks, among them slack, electrical, DRC, LVS, clocks, sdc, crossings, equivalence, gate simulation, coverage, mutants, grid, IR drop, routing; power 157.8 mW (estimate) |
+| top setup and hold, func, routed and extracted | met | setup +21.0 ps SS, +287.1 ps FF; hold +25.6 ps SS, +4.9 ps FF (`runs/release_1_2/olearia_hbe_worst_paths.txt`) |
+| top hold, shift, sign-off | met | +18.6 ps SS, +4.9 ps FF |
+| slew, capacitance, fanout | kit and SDC limits | worst slew 0.255 ns at SS and 0.272 ns at FF against 0.32 ns; electrical check PASS |
 | top routing | no overflow, no violation | 0 overflow; 0 detailed-routing violations after routing, the func ECO and the shift ECO |
-| starting utilization | 54% partition, 52% top | 53.9% partition (floorplan); top 51.9% of the L at the freeze (run T3), not measured again |
+| starting utilization | 54% partition, 52% top | 54.1% partition (floorplan check); top 51.9% of the L at the freeze (run T3), not measured again |
 | channels between partitions | at most 12 um | 8.10 um (PASS) |
-| SLVT share | at most 35% | 15.54% partition, 4.66% top (routed; PASS) |
+| SLVT share | at most 35% | 15.73% partition, 4.55% top (routed; PASS) |
 | latency, FIFO read to pins | 14 cycles beyond guard and slowest lane | 10 cycles by construction; 13.87 ns from the rx pins to `bl_valid` in the top bench |
-| core_clk insertion, skew (flat) | 600 ps, 100 ps | registers from 392.9 to 520.6 ps at SS: insertion met, **skew 127.7 ps at SS missed** (77.8 ps at FF, registers from 248.6 to 326.4 ps) |
-| rx_clk insertion from the block pin (flat) | 120 to 220 ps | every rx_clk register of every lane: 168.4 to 208.4 ps at SS, 122.6 to 156.3 ps at FF |
-| capture spread per lane (flat, `make capture-report`) | at most 50 ps | PASS: 30.2 to 30.4 ps at SS, 10.0 to 10.4 ps at FF in every lane; capture slack at least 662.2 ps setup and 454.7 ps hold; `runs/capture/R11_capture_report.txt` |
-| flat timing, func and shift | met | func setup +15.1 ps SS, hold +5.6 ps FF; shift hold +26.8 ps SS, +5.6 ps FF; FAIL only on the skew above (`runs/flat/R11_report.txt`) |
-| scan shift, all 24 chains, routed netlists | every chain shifts | PASS (1,187 cycles, 0 mismatches) |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | top: VDD 0.91% (6.4 mV), VSS 1.56% (11.0 mV), fed at its bump sites on M9 |
+| core_clk insertion, skew (flat) | 600 ps, 100 ps | registers from 388.5 to 503.9 ps at SS: insertion met, **skew 115.4 ps at SS missed** (75.7 ps at FF, registers from 240.4 to 316.2 ps) |
+| rx_clk insertion from the block pin (flat) | 120 to 220 ps | **missed** on one group of FIFO registers per lane: 168.3 to 220.9 ps at SS, 116.7 to 167.6 ps at FF; capture flops inside |
+| capture spread per lane (flat, `make capture-report`) | at most 50 ps | 28.3 to 28.7 ps at SS, 14.6 to 14.8 ps at FF in every lane; capture slack at least 645.0 ps setup and 453.9 ps hold; the report fails on the rx_clk window above (`runs/capture/R12_capture_report.txt`) |
+| flat timing, func and shift | met | func setup +21.0 ps SS, hold +4.9 ps FF; shift hold +25.6 ps SS, +4.9 ps FF; FAIL on the skew and the rx_clk window above (`runs/flat/R12_report.txt`) |
+| scan shift, all 24 chains, routed netlists | every chain shifts | PASS (1,193 cycles, 0 mismatches) |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | top: VDD 0.91% (6.4 mV), VSS 1.56% (10.9 mV), fed at its bump sites on M9 |
 | hand-off views, read back (`make handoff`) | every view reads back | PASS: LEF of the L, Liberty SS/TT/FF, stand-alone SDC per mode and level, GDS against the outline, scan description |
 | four-state reset run | no control output unknown after reset | PASS at both levels |
 
 The runs are described in [runs/](runs/runs.rst). Flat figures come from `scripts/flat_timing.tcl` (both netlists, the
-partition's extracted parasitics on each copy and the top's, in sta), on run R11 (`runs/flat/R11_report.txt`). Timing
+partition's extracted parasitics on each copy and the top's, in sta), on run R12 (`runs/flat/R12_report.txt`). Timing
 and power figures that involve the map SRAMs or the FIFO register file rest on the kit's typical-only abstract models,
 and are estimates.
 
@@ -84,8 +84,8 @@ It runs the model tests, both testbenches with their coverage and mutants under 
 simulation, the partition's flow through global placement with the floorplan check and an early sign-off, and the
 top's early sign-off on its synthesized netlist. It took 17 minutes (1,008 s) on this 15-core machine in a clean
 clone with an empty HOME, at commit 8dd274a, 951 s at commit c8998a6, 1,039 s at commit 03f4df1, 1,130 s at
-commit 197443d, 1,129 s at commit f0c8a2f, 1,011 s at commit 3165b97, 777 s at commit 1c5b00e (the release 1.1 records) and 656 s at commit a1e914d (with
-other runs on the machine; later commits change only run records).
+commit 197443d, 1,129 s at commit f0c8a2f, 1,011 s at commit 3165b97, 777 s at commit 1c5b00e (the release 1.1 records), 656 s at commit a1e914d and 873 s at
+commit 0451aea (the release 1.2 RTL and partition, with the release run on the machine).
 
 `make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run --record` on the
 partition and on the top, and runs the hand-off and the project's own checks (partition clock report, flat
@@ -104,7 +104,8 @@ after another. Its step times: the partition 39 minutes from synthesis to its vi
 (beside the top's back end); the top's synthesis 1.4 minutes (beside the partition), its back end 137 minutes from
 floorplan to GDS (16 to placement, 40 from the tree stage to global route, 30 in detailed routing, 46 in the two ECO
 stages, 4 for fill and GDS), its sign-off 59 minutes, and the hand-off and the checks after it 48 minutes, beside
-that sign-off.
+that sign-off. The release 1.2 run (R12) found the partition built and ran the top from global placement: its
+back end took 123 minutes and its sign-off 85.7 minutes (record *Release 1.2*).
 
 `make handoff` collects the hand-off views in
 `build/handoff/` and reads each one back: GDS, LEF of the L, Liberty for SS, TT and FF, netlists, SPEF, a stand-alone
@@ -171,36 +172,44 @@ states.
 
 ## Open items
 
-- Top level timing and slew in release 1.1 (R11): func setup +15.1 ps at SS, hold +5.6 ps at FF, shift hold +26.8 ps
-  at SS, worst slew 0.280 ns at SS and 0.292 ns at FF. The margins are thin: the detailed router's result was
-  -24.5 ps at SS on the pending data's load enable, which the func ECO repaired.
+- Top level timing and slew in release 1.2 (R12): func setup +21.0 ps at SS, hold +4.9 ps at FF, shift hold +18.6 ps
+  at SS, worst slew 0.255 ns at SS and 0.272 ns at FF. The margins are thin: the detailed router's result was -15.3 ps at SS and
+  -9.1 ps of hold at FF, which the func ECO repaired.
 - The global-route estimate is optimistic by 25.8 ps in WNS on T15 with the layer RC fitted to T10 (16.7 ps with
   the kit's RC), and single paths scatter from -25 to +56 ps. The fit does not carry over from one design to
   another, so global-route margins are judged with that error in mind.
 - M3's merge loop is short of margin at global route (+1.8 ps in T14's database, re-routed). An RTL change that
   runs the cell adder on both sources brought it to +7.7 ps without raising the design's worst (T17), and was not
-  applied. What limits the loop now is clock skew within the datapath column.
-- Flat core_clk skew: 127.7 ps at SS in release 1.1 (R11) against the 100 ps limit (77.8 ps at FF), from the
-  partitions' registers at 392.9 ps to the east pin channel's pending copy at 520.6 ps (T10: 82.7 ps, before that
-  copy existed). This is the release's one unmet target, and it stays in `signoff/pending`. The east channel's
-  registers are clocked through a level-6 driver in the west channel and a channel buffer 75 um east of it, one
-  level and a crossing behind the west channel's registers. Three different attempts at that branch missed: T18
-  (late leaves onto the level above) and T19, routed as T21 (late leaves onto drivers of their own), made the
-  latest register later (535.4 ps routed); T23 (no channel buffer at a channel's edge, and the crossing buffers one
-  level up) loaded one level-4 driver with three crossing wires, whose stage extracted at 109 ps, and the skew
-  came to 136.6 ps (run record *Flat skew, channel clock buffers*). Not tried yet: a dedicated driver for each
-  crossing wire, and the partitions' pins later by a trunk delay. The late tail also carries useful skew into the
-  pending enables (+15.1 ps, the design's worst setup), which any fix has to give back in the ECO.
+  applied. What limits the loop now is clock skew within the datapath column. The trial patches in `runs/patches/`
+  are outside the build and CI: T18, T19 and T23 (flow) apply at commit 0451aea, T17 (RTL) at commit 1a8926a,
+  before the map's write change.
+- Flat core_clk skew: 115.4 ps at SS in release 1.2 (R12) against the 100 ps limit (75.7 ps at FF), registers from
+  388.5 to 503.9 ps (release 1.1: 127.7 ps, up to the east pin channel's pending copy at 520.6 ps; T10: 82.7 ps,
+  before that copy existed). It stays in `signoff/pending`. In R11 the east channel's registers were clocked
+  through a level-6 driver in the west channel and a channel buffer 75 um east of it, one level and a crossing
+  behind the west channel's registers. Three different attempts at that branch missed: T18 (late leaves onto the
+  level above) and T19, routed as T21 (late leaves onto drivers of their own), made the latest register later
+  (535.4 ps routed); T23 (no channel buffer at a channel's edge, and the crossing buffers one level up) loaded one
+  level-4 driver with three crossing wires, whose stage extracted at 109 ps, and the skew came to 136.6 ps (run
+  record *Flat skew, channel clock buffers*). Not tried yet: a dedicated driver for each crossing wire, and the
+  partitions' pins later by a trunk delay.
+- rx_clk window: in every lane of release 1.2 one group of FIFO registers lies outside the window from the block
+  pin (flat: 220.9 ps at SS against 220 ps, 116.7 ps at FF against 120 ps), and the partition's clock report
+  misses its share of the window on two leaves (219.3 ps at SS against 214 ps, 114.9 ps at FF against 120 ps).
+  The release 1.2 RTL moved the lane's rx_clk registers in placement; the tree's leaves are sized on placement
+  estimates, which missed the routed result by up to 25 ps on a small leaf (runs P6 to P9). The capture flops
+  are inside the window at both corners. Next: size the leaves on the routed database from extracted arrivals,
+  and group the FIFO registers by position. It stays in `signoff/pending` (flat timing, capture report and the
+  partition's clock report).
 - The ECO stage routes its new buffers' nets with the incremental router, whose layer assignment is not
   resistance-aware. Its first version routed every net on a changed cell again and made setup worse (T8 copy: -53.9
   to -106.7 ps; T10: -58.0 to -71.3 ps).
 - The top's global-route repair cannot use the incremental router on this design (GRT-0228 and GRT-0229, an edge
   usage of 65535, in the first timing move). It repairs on the routes as they stand and routes again.
-- The rx_clk window at FF has about 1 ps to spare in the partition (121.2 ps against 120 ps), and the spread across a
-  lane's 114 registers is still about 20 ps. The partition was not rerun for this alone.
 - The top's cell count is 3.5 times the plan's estimate, so the statement's total of about 112,000 cells placed is
   exceeded (about 165,000 with the partitions' clock trees and hold buffers). The plan records the corrected figure.
-- Four mutants survive signoff's mutation check. All four (`guard_update`, `gate_reset_n` and `filter_reset_n`
+- Four mutants survive signoff's mutation check in release 1.1; in release 1.2 the top's check lists two of them
+  and the partition's two (`guard_update` and `filter_reset_n`). All four (`guard_update`, `gate_reset_n` and `filter_reset_n`
   stuck at 1, and `capture_enable` stuck at 1 in `rx_valid & capture_enable`) are proved equivalent at the ports by
   k-induction in `tb/proofs/`, under the harnesses' stated constraints (run record *Mutant proofs*). Signoff does not
   read these proofs, so its mutation figures still list them as survivors.
