@@ -85,7 +85,8 @@ simulation, the partition's flow through global placement with the floorplan che
 top's early sign-off on its synthesized netlist. It took 17 minutes (1,008 s) on this 15-core machine in a clean
 clone with an empty HOME, at commit 8dd274a, 951 s at commit c8998a6, 1,039 s at commit 03f4df1, 1,130 s at
 commit 197443d, 1,129 s at commit f0c8a2f, 1,011 s at commit 3165b97, 777 s at commit 1c5b00e (the release 1.1 records), 656 s at commit a1e914d and 873 s at
-commit 0451aea (the release 1.2 RTL and partition, with the release run on the machine).
+commit 0451aea (the release 1.2 RTL and partition, with the release run on the machine) and 845 s at commit
+b3cb19a (the release 1.2 records; later commits change only this line).
 
 `make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run --record` on the
 partition and on the top, and runs the hand-off and the project's own checks (partition clock report, flat
