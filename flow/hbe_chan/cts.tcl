@@ -125,6 +125,30 @@ proc runs_by_height {insts count} {
   return $groups
 }
 
+# Instances in count groups by position: split at the widest gap in x where it is wider than
+# CHAN_RX_SIDE_GAP um, and each side in runs by height, with groups in proportion to its size
+proc groups_by_position {insts count} {
+  set sorted [lsort -real -index 1 [lmap inst $insts {list $inst [lindex [center $inst] 0]}]]
+  set gap 0.0
+  set cut 0
+  for {set k 1} {$k < [llength $sorted]} {incr k} {
+    set width [expr {[lindex $sorted $k 1] - [lindex $sorted [expr {$k - 1}] 1]}]
+    if {$width > $gap} {
+      set gap $width
+      set cut $k
+    }
+  }
+  if {$gap <= $::env(CHAN_RX_SIDE_GAP)} {
+    return [runs_by_height $insts $count]
+  }
+  set sides [list [lmap item [lrange $sorted 0 [expr {$cut - 1}]] {lindex $item 0}] \
+                  [lmap item [lrange $sorted $cut end] {lindex $item 0}]]
+  set first [expr {max(1, min($count - 1, round($count * double($cut) / [llength $sorted])))}]
+  puts [format "hbe_chan cts: rx_clk branch registers split at a %.1f um gap in x, %d and %d registers in %d and %d groups" \
+    $gap $cut [expr {[llength $sorted] - $cut}] $first [expr {$count - $first}]]
+  return [concat [runs_by_height [lindex $sides 0] $first] [runs_by_height [lindex $sides 1] [expr {$count - $first}]]]
+}
+
 proc mean_center {insts} {
   set sx 0.0
   set sy 0.0
@@ -170,9 +194,10 @@ if {$fifo_write_clock eq ""} {
   error "hbe_chan cts: the FIFO write clock is not on rx_clk"
 }
 set k 0
-foreach group [runs_by_height $branch_registers $::env(CHAN_RX_BRANCH_GROUPS)] {
+foreach group [groups_by_position $branch_registers $::env(CHAN_RX_BRANCH_GROUPS)] {
+  lassign [mean_center $group] x y
   lappend leaves [buffer_loads $rx_clock_net [clock_pins $group $rx_clock_net] $leaf_master u_rx_branch_$k \
-    [mean_center $group]]
+    [list [expr {min($x, $::env(CHAN_RX_LEAF_X_MAX))}] $y]]
   lappend leaf_sinks $group
   incr k
 }

@@ -48,6 +48,16 @@ export CHAN_RX_PORT_BUFFER = BUFx6f_ASAP7_75t
 export CHAN_RX_RETURN_BUFFER = BUFx16f_ASAP7_75t
 export CHAN_RX_SPINE_SEGMENTS = 3
 export CHAN_RX_BRANCH_GROUPS = 4
+# The lane's other rx_clk registers lie in two places, the FIFO's drop counters near the core side
+# and the pointer synchronizers near the pin. Grouped by height alone, one leaf drove both, 70 um
+# apart, with 15 ps of spread inside its group (run P9). They are split at the widest gap in x
+# when it is wider than CHAN_RX_SIDE_GAP um.
+export CHAN_RX_SIDE_GAP = 20
+# A group near the return driver reaches its sinks early, and a leaf's size moves its arrival by
+# only about 10 ps. Its leaf stands no further east than CHAN_RX_LEAF_X_MAX um, so that its own net
+# makes up the difference: in run P9 a leaf at x 32 um put the drop counters at x 68 to 72 um at
+# 206 ps at SS and 129.5 ps at FF, and one at x 60 um at 192.4 ps and 114.9 ps.
+export CHAN_RX_LEAF_X_MAX = 32
 export CHAN_RX_LEAF_BUFFER = BUFx8_ASAP7_75t
 # BUFx2 and BUFx3 leaves drive their sinks with more than the 60 ps clock slew that sign-off
 # allows (run P8: 102.8 ps on twelve FIFO registers), so the smallest leaf is BUFx4f.
