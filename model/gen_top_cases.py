@@ -110,7 +110,7 @@ class Stimulus:
 
 # Stimuli
 
-HAZE_ROWS = 7500
+HAZE_ROWS = 12800
 
 
 def haze_stimulus(rng):
@@ -405,16 +405,21 @@ def pattern_cells(rng, pool, order, count):
     return cells[:count]
 
 
-# Burst blocks after the interleaved one, in the bench's order, with their sizes: one word in a
-# row, three words in turn, two pairs with two words of other macros between (a sector stride
-# of 36 within one zone pair gives this for six sets), and a b a c d b d. The bench offers three
-# bursts in each, and seven in the last, which start at different points of its order. The
-# last two are served below the full rate, so the bench keeps their bursts short, and their
-# blocks are sized for those bursts.
-BURST_PATTERNS = [("a", 700), ("abc", 700), ("ab..cd", 480), ("abacdbd", 880)]
+# Burst blocks after the interleaved one, in the bench's order, with the number of bursts
+# that the bench offers in each: one word in a row, three and four words in turn, two pairs
+# with two words of other macros between (a sector stride of 36 within one zone pair gives
+# this for six sets), and four orders that revisit words of the macro. Where the order matters
+# at the start of a burst, the bench starts one burst at each of its points.
+BURST_PATTERNS = [("a", 3), ("abc", 3), ("abcd", 3), ("ab..cd", 6), ("abacdbd", 7), (".abdc", 5),
+                  ("dabca", 5), ("adbac", 5)]
+INTERLEAVED_BURSTS = 6
+
+# A burst, its stop and the probe read after it take about 190 sets
+SETS_PER_BURST = 200
+BLOCK_MARGIN = 40
 
 
-def merge_positions(rng, exact, turns, interleaved, drain, striding):
+def merge_positions(rng, exact, turns, drain, striding):
     """Hazard patterns, the pending-write order, pending writes that drain as M4 moves in,
     four words of macro 7 in turn, and the burst blocks, which the bench offers in bursts of
     one set per core cycle: four words of one macro in turn among the other macros, then the
@@ -458,12 +463,12 @@ def merge_positions(rng, exact, turns, interleaved, drain, striding):
 
     # The burst blocks are drawn last, so that the other positions keep their values
     spread = random.Random(directed.randrange(1 << 30))
-    bursts = interleaved_cells(spread, pool, interleaved)
+    bursts = interleaved_cells(spread, pool, INTERLEAVED_BURSTS * SETS_PER_BURST + BLOCK_MARGIN)
     burst_positions = positions_for(spread, bursts)
     bounds = [len(bursts)]
     patterned = random.Random(spread.randrange(1 << 30))
     for order, count in BURST_PATTERNS:
-        cells_of_order = pattern_cells(patterned, pool, order, count)
+        cells_of_order = pattern_cells(patterned, pool, order, count * SETS_PER_BURST + BLOCK_MARGIN)
         bursts += cells_of_order
         burst_positions += positions_for(patterned, cells_of_order)
         bounds.append(len(bursts))
@@ -532,7 +537,7 @@ STIMULUS_CONFIG = {
 }
 
 
-def run_configs(rng, stimuli, haze_steps):
+def run_configs(rng, stimuli, haze_steps, unsettled):
     scratch = Cell(3, 0x5A, 1)
     runs = {}
 
@@ -548,9 +553,13 @@ def run_configs(rng, stimuli, haze_steps):
     run("workload", "haze", 2500, 0, workload_positions(rng, 2500))
     run("align", "align", len(stimuli["align"].words), 0,
         positions_for(rng, [random_cell(rng) for _ in range(256)]))
-    positions, full_rate, bursts = merge_positions(rng, 1200, 450, 1100, 60, 390)
+    positions, full_rate, bursts = merge_positions(rng, 1200, 450, 60, 390)
     if len(positions) > len(stimuli["haze"].words):
         sys.exit(f"merge: {len(positions)} positions, but the haze stimulus has {len(stimuli['haze'].words)} rows")
+    # An unsettled set is no update and would leave a gap in a burst's order
+    gaps = sorted(row for row in unsettled["haze"] if bursts[0] <= row < bursts[-1])
+    if gaps:
+        sys.exit(f"merge: {len(gaps)} haze rows in the burst blocks are not settled, the first is row {gaps[0]}")
     run("merge", "haze", len(positions), 0, positions,
         extra=[(KEY_LOOSE_FROM, full_rate), (KEY_BURSTS_FROM, bursts[0])]
         + [(KEY_BURSTS_TO, end) for end in bursts[1:]])
@@ -646,13 +655,16 @@ def main():
         stimuli[stim.name] = stim
 
     haze_steps = {}
+    unsettled = {}
     for name, stim in stimuli.items():
         expected, steps = expected_channels(stim.words, stim.flags, STIMULUS_CONFIG[name], rank_depth)
         check_stimulus(stim, expected)
         haze_steps[name] = steps
+        unsettled[name] = {row for row, outputs in enumerate(expected)
+                           if any(output is not None and not output.settled for output in outputs)}
         write_stimulus(stim, expected)
 
-    for name, (writes, positions) in run_configs(rng, stimuli, haze_steps).items():
+    for name, (writes, positions) in run_configs(rng, stimuli, haze_steps, unsettled).items():
         write_run(name, writes, positions)
 
 

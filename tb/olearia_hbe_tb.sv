@@ -4,17 +4,17 @@
 module olearia_hbe_tb;
 
   localparam int LANES = 4;
-  localparam int MAX_ROWS = 12288;
-  localparam int MAX_POSITIONS = 12288;
+  localparam int MAX_ROWS = 16384;
+  localparam int MAX_POSITIONS = 16384;
   localparam int MAX_CONFIG = 512;
   localparam int CELLS = 4096;
   localparam int MAX_LOG = 4096;
-  localparam int BURST_BLOCKS = 5;
+  localparam int BURST_BLOCKS = 9;
   localparam int MAX_BURSTS = 7;
-  // A burst of 48 sets served at 0.7 updates per cycle leaves about 14 of the 16 queue
-  // entries taken, so no short burst may be longer. A stop of 17 rx cycles gives 42 to 44.
-  localparam int SHORT_STOP = 17;
-  localparam int SHORT_BURST_MAX = 48;
+  // A stop of 55 rx cycles leaves about 55 words in each FIFO, which drain at one set per
+  // core cycle for about 130 cycles, far longer than the 16-entry queue can absorb.
+  localparam int BURST_STOP = 55;
+  localparam int BURST_MIN_SETS = 110;
   localparam int SET_LOG = 4096;
   localparam real RX_PERIOD = 1.6;
   localparam real HCLK_PERIOD = 4.0;
@@ -1712,33 +1712,45 @@ module olearia_hbe_tb;
   endtask
 
   // Over the burst blocks of the positions, core_clk stops for a while at a time. The lanes'
-  // FIFOs then empty at one word per core cycle, so the map gets one update in every cycle.
-  // The blocks hold, in turn: four words of one macro taking turns with the other macros, one
-  // word in a row, three words in turn, the pairs a b . . c d and the order a b a c d b d, all
-  // in one macro. The first three are served at the full rate, so a stop of 50 rx cycles and
-  // bursts of about 120 sets are used. The last two are served at 0.7 updates per cycle or
-  // more, and the queue absorbs a burst at that rate only up to about 50 sets, so their stops
-  // are 17 rx cycles for bursts of about 42 sets. A stop and the cycles after it take about
-  // 145 or 110 sets, which must all fall in the block. None of the blocks may lose a set.
+  // FIFOs then empty at one word per core cycle, so the map gets one update in every cycle,
+  // about 130 sets per burst, and must serve them at the full rate. Each block repeats one
+  // order of words of one macro, where a dot is a word of another macro: four words taking
+  // turns with the other macros, one word in a row, three and four words in turn, and five
+  // orders of four words that the map pipeline meets in different ways. A stop, its burst and
+  // the probe read after it take about 190 sets, which must all fall in the block. None of the
+  // blocks may lose a set.
   function automatic string block_name(int block);
     case (block)
       0: return "a . b . c . d .";
       1: return "a a a";
       2: return "a b c";
-      3: return "a b . . c d";
-      default: return "a b a c d b d";
+      3: return "a b c d";
+      4: return "a b . . c d";
+      5: return "a b a c d b d";
+      6: return ". a b d c";
+      7: return "d a b c a";
+      default: return "a d b a c";
     endcase
-  endfunction
-
-  function automatic bit short_bursts(int block);
-    return block >= 3;
   endfunction
 
   function automatic int bursts_in(int block);
     case (block)
       0: return 6;
-      4: return 7;
+      4: return 6;
+      5: return 7;
+      6, 7, 8: return 5;
       default: return 3;
+    endcase
+  endfunction
+
+  // Entry points of a block's order that its bursts start at in turn
+  function automatic int entry_points(int block);
+    case (block)
+      0: return 2;
+      4: return 6;
+      5: return 7;
+      6, 7, 8: return 5;
+      default: return 1;
     endcase
   endfunction
 
@@ -1761,13 +1773,14 @@ module olearia_hbe_tb;
         #5;
       probe_cell = cell_index(positions[first % position_count][35:18], positions[first % position_count][17:0]);
       for (int burst = 0; burst < bursts_in(block); burst++) begin
-        // The order a b a c d b d settles into a slow or a fast cycle depending on where a
-        // burst enters it, so its bursts start at different points of the order.
-        if (block == 4)
-          while ((set_number - first) % 7 != burst)
-            #1;
+        // The clock stops while it is low, half a cycle after the last set was taken, so the
+        // burst starts exactly at the chosen point of the order.
+        do begin
+          @(negedge core_clk);
+          #(core_period / 4.0);
+        end while ((set_number - first) % entry_points(block) != burst % entry_points(block));
         core_stopped = 1;
-        #((short_bursts(block) ? SHORT_STOP : 50) * RX_PERIOD);
+        #(BURST_STOP * RX_PERIOD);
         core_stopped = 0;
         fork
           core_cycles(160);
@@ -1815,12 +1828,9 @@ module olearia_hbe_tb;
     end
     run_sets[block][burst] = probe_run;
     drain_ns[block][burst] = snapshot_answered - probe_gap_time;
-    if (!short_bursts(block) && probe_run < 60)
+    if (probe_run < BURST_MIN_SETS)
       fail($sformatf("burst %0d of %s: only %0d sets in consecutive core cycles", burst + 1, block_name(block),
                      probe_run));
-    if (short_bursts(block) && (probe_run < 35 || probe_run > SHORT_BURST_MAX))
-      fail($sformatf("burst %0d of %s: %0d sets in consecutive core cycles, expected 35 to %0d", burst + 1,
-                     block_name(block), probe_run, SHORT_BURST_MAX));
     // A full queue keeps the snapshot out until it has room, so it may also hold later sets
     matched = value === probe_expected;
     foreach (probe_later[index])
@@ -1832,11 +1842,12 @@ module olearia_hbe_tb;
   endtask
 
   // A block's rate is its sets over the cycles they took: the bursts, and the queue left at
-  // their ends, which is the snapshot's delay beyond the mean of the one-word bursts. Three
-  // words in turn must not stall M1. The answer crosses to hclk, so its time varies by up to
-  // one hclk cycle, and a delay of more than that and two core cycles is a stall. The same
-  // bound on each burst's delay gives the error of a block's rate, and the short-burst blocks
-  // fail only when the rate stays below 0.7 with that error added.
+  // their ends, which is the snapshot's delay beyond the mean of the one-word bursts. The queue
+  // cannot shrink while a set arrives in every cycle, so every cycle that the map fell behind
+  // in a burst is still queued at its end. The answer crosses to hclk, so its time varies by up
+  // to one hclk cycle, and a delay of more than that and two core cycles beyond the fastest
+  // one-word burst is a stall. The same bound on each burst's delay gives the error of a
+  // block's rate, which must reach one update per core cycle.
   function automatic void burst_rates();
     real reference_mean;
     real reference_min;
@@ -1862,6 +1873,9 @@ module olearia_hbe_tb;
         sets += run_sets[block][burst];
         if (drain_ns[block][burst] > reference_mean)
           excess += (drain_ns[block][burst] - reference_mean) / core_period;
+        if (drain_ns[block][burst] - reference_min > delay_error * core_period)
+          fail($sformatf("burst %0d of %s: the queue drained %0.1f ns later than after one word in a row, so the map fell behind",
+                         burst + 1, block_name(block), drain_ns[block][burst] - reference_min));
       end
       served = real'(sets - block_drops[block]);
       cycles = real'(sets) + excess;
@@ -1871,14 +1885,10 @@ module olearia_hbe_tb;
         error = served / (cycles - bursts_in(block) * delay_error) - rate;
       $display("bursts of %s: %0d sets, %0d lost, %0.1f core cycles of queue at their ends, %0.3f +- %0.3f updates per core cycle",
                block_name(block), sets, block_drops[block], excess / bursts_in(block), rate, error);
-      if (short_bursts(block) && rate + error < 0.7)
-        fail($sformatf("bursts of %s served at %0.3f +- %0.3f updates per core cycle, below 0.7", block_name(block),
+      if (rate + error < 1.0)
+        fail($sformatf("bursts of %s served at %0.3f +- %0.3f updates per core cycle, below one", block_name(block),
                        rate, error));
     end
-    for (int burst = 0; burst < bursts_in(2); burst++)
-      if (drain_ns[2][burst] - reference_min > delay_error * core_period)
-        fail($sformatf("burst %0d of %s: the queue drained %0.1f ns later than after one word in a row, so M1 stalled",
-                       burst + 1, block_name(2), drain_ns[2][burst] - reference_min));
   endfunction
 
   task automatic run_map_clear();
