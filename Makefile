@@ -223,9 +223,13 @@ include scripts/checks.mk
 TOP_SIGNOFF ?= signoff/olearia_hbe.toml
 CI_CORES := 8
 
-.PHONY: ci ci-model ci-bench ci-top-early
+.PHONY: ci ci-model map-rate ci-bench ci-top-early
 ci-model:
 	python3 -m pytest -q model
+
+# The haze map alone, at one update per core cycle over every order of up to four words of one macro
+map-rate:
+	$(PYTHON_EXE) scripts/map_rate.py --out $(BUILD)/map_rate --jobs $(CI_CORES)
 
 ci-bench:
 	signoff run $(CHAN_SIGNOFF) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/hbe_chan.ci
@@ -234,7 +238,7 @@ ci-bench:
 ci-top-early: $(BUILD)/olearia_hbe/synth.v
 	signoff run $(TOP_SIGNOFF) --early $< --out $(BUILD)/signoff/olearia_hbe.early
 
-ci: ci-model ci-bench check-four-state ci-flow ci-top-early
+ci: ci-model map-rate ci-bench check-four-state ci-flow ci-top-early
 
 # Sign-off of both levels from a clean checkout
 # Both levels are built to GDS and views, the signoff command runs on the partition (whose report

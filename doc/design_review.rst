@@ -247,11 +247,11 @@ the plan's text, and found no lost or stale write. DR-27 to DR-31 are its findin
        one, so M1 stalls once in every seven cycles. The worst order of four words found, a b a c d b d, runs at
        0.7 per cycle. The plan had claimed the full rate for every order of four words.
      - medium
-     - No design fix. A second pending entry removed these stalls in the reader's model, but it adds 256 flops to
-       the pending data's load enable, which is on the top's critical path. The plan and the interface
-       specification now give 0.7 per cycle or more for these orders, above the lanes' 0.59, so the lanes' full
-       rate loses nothing and only a burst after a core_clk stop of more than about 50 sets in such an order can.
-     - olearia_hbe_tb test=merge (bursts of both orders, no loss and at least 0.7 per cycle)
+     - Two pending-write registers (release 1.3), which take M4's word and data from registered state, so that
+       M1's compare reaches only their valid flags (see below). Every order of up to four words of one macro now
+       runs at one update per cycle.
+     - olearia_hbe_tb test=merge (bursts after a core_clk stop of 55 rx cycles in nine orders, no loss and
+       the full rate), map rate sweep (make map-rate), map proof (tb/proofs)
    * - DR-28
      - An AHB map read reaching a macro in the cycle in which the pending word drains to it would put a read and a
        write on one port, and a read from the SRAM would miss sums still in the run register or the pending write.
@@ -271,12 +271,37 @@ the plan's text, and found no lost or stale write. DR-27 to DR-31 are its findin
        M4's own word and is about to be cancelled. Some orders of four words then take up to 16% more cycles in
        the reader's model.
      - low
-     - Not changed. It costs only rate, within DR-27's 0.7 per cycle, and the stall condition stays off the
-       pending data's load enable.
-     - olearia_hbe_tb test=merge
+     - Not changed. With two pending registers M1 stalls only when neither is free, and the rate sweep finds no
+       stall for any order of up to four words, so it costs rate only for five words or more.
+     - olearia_hbe_tb test=merge, map rate sweep
    * - DR-31
      - The east SRAMs' copy of the pending data loads on ``m4_to_pending`` and an east macro, so the critical load
        enable drives about 256 more flop enables in the east pin channel, 87 um from the west channel.
      - low
-     - Unchanged from release 1.1 (DR-24). The paths are timed by sign-off at both corners.
-     - sign-off slack check of the top
+     - Release 1.3 loads both east copies from registered state with their pending registers, so the compare no
+       longer reaches their enables.
+     - sign-off slack check of the top, map proof (tb/proofs)
+
+Two pending-write registers
+---------------------------
+
+Release 1.3 gives the map a second pending-write register (DR-27). A register is free when it is empty or sure to
+be written in the same cycle, and M4's word goes to the first free one. The entry below was found by working
+through the new rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-32
+     - A register that holds a word of macro p is taken for M4's word of macro m in the cycle in which it drains.
+       If M1 read macro p in that cycle, the old word would not drain and its data would be overwritten.
+     - high
+     - The free rule also requires that M1's word is not of macro p. A conflict needs M1 and M4 on one macro, so
+       the rule costs no rate. The register then drains in that cycle whatever M1 decides.
+     - map rate sweep (stored sums; the rule without that term gives wrong words), map proof (tb/proofs)

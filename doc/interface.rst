@@ -233,13 +233,11 @@ c, and the count rises by one. An update of a frozen cell changes nothing and se
 pass 16,777,215 or the count would pass 2^31-1, the update is not made, the cell's frozen bit is set, and
 ``STATUS.saturated`` is set. Sum over count therefore stays a true mean for every cell.
 
-The map takes one update per core cycle, with two exceptions. Four different words of one macro that take turns in an
-order where two of them follow one another (for example a stride of 36 sectors within one zone pair) are served at 0.7
-updates per cycle or more. Five or more different words of one macro that follow one another among the updates (for
-example a sector stride of 7 within one zone pair, which visits eight words of one macro) are served at less than one
-update per cycle, and at one update per two cycles in the worst case. Updates of one word in a row, up to three words
-taking turns in one macro, and four words taking turns with a word of another macro after each are served at the full
-rate. Updates wait in a 16-entry queue. A taken set that finds 16 entries in the queue is lost, counted in
+The map takes one update per core cycle, with one exception. Five or more different words of one macro that follow
+one another among the updates (for example a sector stride of 7 within one zone pair, which visits eight words of one
+macro) are served at less than one update per cycle, and at one update per two cycles in the worst case. Updates of
+one word in a row, and up to four different words of one macro in any order, with or without updates of other macros
+between them, are served at the full rate. Updates wait in a 16-entry queue. A taken set that finds 16 entries in the queue is lost, counted in
 ``MAP_DROPS.queue`` and flagged in ``STATUS.queue_overflow``. At the lanes' full rate (0.59 sets per cycle) the worst
 case grows the queue by 0.09 entries per cycle and fills it after about 180 cycles, or about 105 sets.
 

@@ -177,7 +177,7 @@ Map pipeline
      - cell index from the sampled position, update enters the 16-entry queue
    * - M1
      - ``hbe_map``
-     - in-flight search over M2, M3, M4 and the pending write, macro read for a word that is not in flight
+     - in-flight search over M2, M3, M4 and the two pending writes, macro read for a word that is not in flight
    * - M2
      - ``hbe_map``
      - eight-macro 256-bit read mux, registered, or the forwarded word in place of the read data
@@ -187,14 +187,14 @@ Map pipeline
        the 24-bit sums and the count
    * - M4
      - ``hbe_map``
-     - macro write, or into the pending-write register on a conflict
+     - macro write, or into a pending-write register on a conflict
 
 Updates of one word in a row merge in M3 and are written once, when the run ends. Idle cycles between updates do not
 end a run. Otherwise a sector run at 0.59 sets per cycle would cost 0.59 reads and 0.41 writes per cycle on one
 macro.
 
 A word that comes back while it is still in flight is not read from the SRAM, because the SRAM copy is stale. M1
-finds it in M2, M3, M4 or the pending write and forwards that value into M2 instead. When a word is held in more than
+finds it in M2, M3, M4 or a pending write and forwards that value into M2 instead. When a word is held in more than
 one of these places, M1 takes the youngest copy. For example, when the spiral wraps back onto sector 17, zone pair 2
 while the previous update of that word sits in M4, M1 skips the read and M3 adds onto the value from M4. The same
 path covers the radius dithering across an odd-to-even zone boundary, which alternates two words of one macro.
@@ -203,28 +203,35 @@ Pending write and stall
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each macro is single-ported, so a read by M1 and a write by M4 to the same macro in one cycle conflict. The read
-wins, and the write moves into one shared pending-write register, which M1 searches like a pipeline stage. Every
-macro has its own address, so M4 and the pending register can write two different macros in the same cycle. The
-pending word is written in the first cycle in which M4 does not write its macro and M1 does not read it. When M1
-reads M4's macro while the register still holds a word of that same macro, M1 stalls for one cycle, which frees the
-port for M4's write. A pending write is cancelled when a newer value of its word reaches M4, so an old value cannot
-overwrite a newer one. A map clear invalidates the queue, M1 to M4, the run register and the pending write together. A snapshot read
-enters the queue as an update that adds nothing, so it takes part in the search, conflict and stall rules like any
-update.
+wins, and the write moves into one of two pending-write registers, which M1 searches like pipeline stages. Every
+macro has its own address, so M4 and the pending registers can write different macros in the same cycle. A pending
+word is written in the first cycle in which M4 does not write its macro and M1 does not read it. When both registers
+hold words of one macro, the first one is written first. A pending write is cancelled when a newer value of its word
+reaches M4, so an old value cannot overwrite a newer one. A map clear invalidates the queue, M1 to M4, the run
+register and both pending writes together. A snapshot read enters the queue as an update that adds nothing, so it
+takes part in the search, conflict and stall rules like any update.
+
+A register is free when it is empty, or when it is sure to be written in this cycle whatever M1 decides: its macro
+is neither M4's nor that of M1's word, and it is not the second register behind a word of the same macro in the
+first. On a conflict M4's word goes to the first free register. M1 stalls for one cycle only when neither is free,
+which frees the port for M4's write. Both terms of the free rule come from registers, so the pending registers take
+M4's word and data in every cycle in which they are free, and only their valid flags wait for M1's compare. The
+256-bit load enables therefore stay off the compare path.
 
 As an example, take words w0 to w3 of macro 3 taking turns with words of other macros, one update per cycle. Each
-word of macro 3 reaches M4 in a cycle in which M1 reads another word of macro 3, so it moves to the pending register.
+word of macro 3 reaches M4 in a cycle in which M1 reads another word of macro 3, so it moves to a pending register.
 In the next cycle M1 and M4 work on other macros, and the pending word is written to macro 3 beside M4's write.
-Macro 3 sees one access per cycle and M1 never stalls.
+Macro 3 sees one access per cycle and M1 never stalls. In the order ``a b x y c d`` (a stride of 36 sectors within
+one zone pair) M1 reads macro 3 in two cycles in a row while M4 brings two writes of it, and the second register
+holds the second write until the port is free.
 
 Each macro takes its write data and write address from registered state alone: M4's word when M4 holds a word of
-that macro, the pending word otherwise, and zero data during a clear. This is right whenever the macro is written,
-because the pending write never takes a macro that M4 holds a word of. A one-hot register of M4's macro
-(``m4_target``) makes these selects, so they need no decode. The pending word's macro is decoded from the pending
-register instead, because flops of its own would load ``m4_to_pending``, the pending data's load enable, which is on
-the critical path. M1's compare reaches only the read selects and through them the enables and addresses (64
+that macro, otherwise the first pending register that holds a word of it, and zero data during a clear. This is right
+whenever the macro is written, because a pending write never takes a macro that M4 holds a word of. A one-hot
+register of M4's macro (``m4_target``) makes these selects, so they need no decode. The pending words' macros are
+decoded from the pending registers. M1's compare reaches only the read selects and through them the enables and addresses (64
 address and 16 enable pins), and not the 2,048 data pins. The cost is a 256-bit AND-OR and an 8-bit address mux
-beside each macro. The east channel's SRAMs (4 to 7) take the pending data from a copy of the pending register that
+beside each macro. The east channel's SRAMs (4 to 7) take the pending data from a copy of each pending register that
 loads only their words, so that only M4's data crosses the SRAM columns, as the one shared bus did before. With both
 buses crossing, global routing overflowed on M6 over SRAMs 2 and 3 (2,058 of 2,810 overflowing edges after five
 rip-up passes, run T12). One shared data bus chosen through M1's compare, as first built, missed setup by 21.9 ps
@@ -277,16 +284,14 @@ sector alone, so all 16 zones of a sector share one macro.
 No-loss condition and queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the in-flight search and the pending write, a spiral, any pattern of up to three words taking turns in one
-macro, and four words of one macro each followed by a word of another macro run at one update per core cycle.
-Words that follow one another closely are still in M2, M3, M4 or the pending write when they come round again and
-are forwarded without a read. Words of one macro that alternate with words of other macros are read and written
-again, but that macro then takes one read and one write in every two cycles, and the pending write drains beside
-M4's write to another macro. Other orders of four words put two writes of one macro behind reads of it, and the one
-pending register holds only one of them, so M1 stalls. ``a b a c d b d`` is the worst order found and runs at 0.7
-per cycle, ``w0 w1`` and two other words, then ``w2 w3`` (a stride of 36 within one zone pair) at 6/7. Five or more
-different words in turn in one macro (a stride of 7 within one zone pair visits eight, for example) need a read and
-a write per update on one port, and run at down to 0.5 per cycle. The top testbench's merge run measures both sides of this line.
+With the in-flight search and the two pending writes, a spiral and every order of up to four different words of one
+macro run at one update per core cycle, with or without words of other macros among them. Words that follow one
+another closely are still in M2, M3, M4 or a pending write when they come round again and are forwarded without a
+read. Words of one macro that alternate with words of other macros are read and written again, and the pending
+writes drain beside M4's writes to other macros. Five or more different words in turn in one macro (a stride of 7
+within one zone pair visits eight, for example) need a read and a write per update on one port, and run at down to
+0.5 per cycle. The top testbench's merge run offers both kinds in bursts after a core_clk stop, and the map's rate
+sweep runs every order of up to four words of one macro of up to eight updates.
 
 Sets arrive at most at 625/1060 = 0.59 per core cycle. In the slow case the 16-entry queue therefore grows by
 0.59 - 0.50 = 0.09 entries per cycle and is full after about 16 / 0.09 = 180 cycles, in which about 105 sets arrive.
@@ -722,7 +727,7 @@ The clock trees as built:
   drivers of BUFx12f), and a copy of that trunk from the ``test_clk`` pin feeds their ``test_clk`` pins. Flat over
   both levels the registers see the edge 388.5 to 503.9 ps after the pin at SS (skew 115.4 ps) and 240.4 to
   316.2 ps at FF (skew 75.7 ps), against 600 ps and 100 ps.
-* M1's compare registers (word and valid of M1 to M4, the run and the pending write) and M4's one-hot macro register
+* M1's compare registers (word and valid of M1 to M4, the run and the pending writes) and M4's one-hot macro register
   hang on select drivers of their own, at most 16 registers each, aimed 20 ps ahead of the register mean at the tree
   stage. The flow's worst setup path at SS launches from one of them (``u_map/m4_word[9]``, clocked 426.1 ps after the
   pin) into M2's forwarded data.

@@ -3,7 +3,7 @@
 // word is still in flight, reads the macro if it is not and decides where M2 takes the
 // word from. M2 is a one-hot mux into the cell and its untouched half, M3 adds onto the
 // cell in a one-cycle loop for runs of one word, and M4 writes the word back when its run
-// ends. A write that meets a read of its macro waits in a pending-write register.
+// ends. A write that meets a read of its macro waits in one of two pending-write registers.
 module hbe_map (
   input  logic          clk,
   input  logic          rst_n,
@@ -156,17 +156,17 @@ module hbe_map (
   // Pipeline registers
   localparam int COPIES  = 4;
   localparam int SLICE   = 128 / COPIES;
-  localparam int SOURCES = 26;
+  localparam int SOURCES = 28;
 
   // M2 sources, each giving the cell and its other half
   localparam int SOURCE_RAM       = 0;
   localparam int SOURCE_M4        = 16;
   localparam int SOURCE_PENDING   = 18;
-  localparam int SOURCE_FORWARD   = 20;
-  localparam int SOURCE_RUN_SAME  = 22;
-  localparam int SOURCE_RUN_CROSS = 23;
-  localparam int SOURCE_CHAIN_RUN = 24;
-  localparam int SOURCE_CHAIN_M3  = 25;
+  localparam int SOURCE_FORWARD   = 22;
+  localparam int SOURCE_RUN_SAME  = 24;
+  localparam int SOURCE_RUN_CROSS = 25;
+  localparam int SOURCE_CHAIN_RUN = 26;
+  localparam int SOURCE_CHAIN_M3  = 27;
 
   logic         m1_valid;
   logic         m1_snapshot;
@@ -206,47 +206,70 @@ module hbe_map (
   logic [10:0]  m4_word;
   logic [255:0] m4_data;
 
-  logic         pending_valid;
-  logic [10:0]  pending_word;
-  logic [255:0] pending_data;
+  logic [1:0]   pending_valid;
+  logic [10:0]  pending_word [2];
+  logic [255:0] pending_data [2];
 
   // M1 in-flight check and macro arbitration
   logic in_m2;
   logic in_m3;
   logic in_run;
   logic in_m4;
-  logic in_pending;
+  logic [1:0] in_pending;
   logic read_needed;
   logic conflict;
   logic stall;
   logic read_now;
   logic m1_advance;
   logic m4_to_pending;
-  logic pending_write;
-  logic pending_cancel;
+  logic [1:0] pending_blocked;
+  logic [1:0] pending_free;
+  logic pending_slot;
+  logic [1:0] pending_idle_write;
+  logic [1:0] pending_write;
+  logic [1:0] pending_cancel;
   logic run_ends;
 
   assign in_m2      = m2_valid && m2_word == m1_word;
   assign in_m3      = m3_valid && m3_word == m1_word;
   assign in_run     = run_valid && run_word == m1_word;
   assign in_m4      = m4_valid && m4_word == m1_word;
-  assign in_pending = pending_valid && pending_word == m1_word;
+  assign in_pending[0] = pending_valid[0] && pending_word[0] == m1_word;
+  assign in_pending[1] = pending_valid[1] && pending_word[1] == m1_word;
 
-  assign read_needed = m1_valid && !(in_m2 || in_m3 || in_run || in_m4 || in_pending);
+  assign read_needed = m1_valid && !(in_m2 || in_m3 || in_run || in_m4 || (|in_pending));
   assign conflict    = read_needed && m4_valid && m4_word[10:8] == m1_word[10:8];
-  assign stall       = conflict && pending_valid && pending_word[10:8] == m1_word[10:8];
+  assign stall       = conflict && !(|pending_free);
   assign read_now    = read_needed && !stall;
   assign m1_advance  = m1_valid && !stall;
 
-  // Every macro has its own write address, so the pending write drains in any cycle in
-  // which M4 does not target its macro and M1 does not read it.
-  assign m4_to_pending = conflict && !stall;
-  assign pending_write = pending_valid
-                       && !(m4_valid && m4_word[10:8] == pending_word[10:8])
-                       && !(read_now && pending_word[10:8] == m1_word[10:8]);
+  // Every macro has its own write address, so a pending write drains in any cycle in which M4
+  // does not target its macro and M1 does not read it. With both registers on one macro, the
+  // first drains. A register is free when it is empty or sure to drain whatever M1 decides:
+  // its macro is neither M4's nor that of M1's word, and the other register does not hold it
+  // back. M4's word goes to the first free register. Both terms come from registers, so the
+  // pending registers load from state alone and only their valid flags wait for M1's compare.
+  assign pending_blocked[0] = 1'b0;
+  assign pending_blocked[1] = pending_valid[0] && pending_word[0][10:8] == pending_word[1][10:8];
 
-  assign run_ends       = m3_valid && !m3_merge && run_valid;
-  assign pending_cancel = run_ends && pending_valid && pending_word == run_word;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_pending_write
+    assign pending_free[slot] = !pending_valid[slot]
+                              || (!pending_blocked[slot]
+                                  && !(m4_valid && m4_word[10:8] == pending_word[slot][10:8])
+                                  && !(m1_valid && m1_word[10:8] == pending_word[slot][10:8]));
+
+    assign pending_idle_write[slot] = pending_valid[slot] && !pending_blocked[slot]
+                                    && !(m4_valid && m4_word[10:8] == pending_word[slot][10:8]);
+    assign pending_write[slot]      = pending_idle_write[slot]
+                                    && !(read_now && pending_word[slot][10:8] == m1_word[10:8]);
+  end
+
+  assign m4_to_pending = conflict && !stall;
+  assign pending_slot  = !pending_free[0];
+
+  assign run_ends          = m3_valid && !m3_merge && run_valid;
+  assign pending_cancel[0] = run_ends && pending_valid[0] && pending_word[0] == run_word;
+  assign pending_cancel[1] = run_ends && pending_valid[1] && pending_word[1] == run_word;
 
   assign queue_pop = queue_head_valid && (!m1_valid || m1_advance) && !clear_start;
 
@@ -273,14 +296,15 @@ module hbe_map (
   logic               run_next_match;
   logic               run_next_half;
   logic               m4_next_match;
-  logic               pending_next_match;
+  logic [1:0]         pending_next_match;
   logic               merge_next;
   logic [SOURCES-1:0] select_next;
 
   assign run_next_match     = in_m3 || (!m3_valid && in_run);
   assign run_next_half      = m3_valid ? m3_half : run_half;
   assign m4_next_match      = run_ends && in_run;
-  assign pending_next_match = in_pending && !pending_write && !pending_cancel;
+  // M1 never reads a word that is pending, so the match needs no read term.
+  assign pending_next_match = in_pending & ~pending_idle_write & ~pending_cancel;
   assign merge_next         = in_m2 || (!m2_valid && run_next_match);
 
   always_comb begin
@@ -299,9 +323,11 @@ module hbe_map (
       end
     end else if (m4_next_match) begin
       select_next[SOURCE_M4 + m1_half] = 1'b1;
-    end else if (pending_next_match) begin
+    end else if (pending_next_match[0]) begin
       select_next[SOURCE_PENDING + m1_half] = 1'b1;
-    end else if (in_m4 || in_pending) begin
+    end else if (pending_next_match[1]) begin
+      select_next[SOURCE_PENDING + 2 + m1_half] = 1'b1;
+    end else if (in_m4 || (|in_pending)) begin
       select_next[SOURCE_FORWARD + m1_half] = 1'b1;
     end else begin
       select_next[SOURCE_RAM + 2*m1_word[10:8] + m1_half] = 1'b1;
@@ -326,7 +352,7 @@ module hbe_map (
     m2_merge        <= merge_next;
     m2_repeat       <= in_m2 && m2_half == m1_half;
     m2_swap         <= in_m2 && m2_half != m1_half;
-    m2_forward_data <= in_m4 ? m4_data : pending_data;
+    m2_forward_data <= in_m4 ? m4_data : in_pending[1] ? pending_data[1] : pending_data[0];
   end
 
   // Each copy of the select drives 32 bits of the cell and 32 of the other half. Synthesis
@@ -358,8 +384,10 @@ module hbe_map (
 
   assign cell_source[SOURCE_M4]            = m4_data[127:0];
   assign cell_source[SOURCE_M4 + 1]        = m4_data[255:128];
-  assign cell_source[SOURCE_PENDING]       = pending_data[127:0];
-  assign cell_source[SOURCE_PENDING + 1]   = pending_data[255:128];
+  assign cell_source[SOURCE_PENDING]       = pending_data[0][127:0];
+  assign cell_source[SOURCE_PENDING + 1]   = pending_data[0][255:128];
+  assign cell_source[SOURCE_PENDING + 2]   = pending_data[1][127:0];
+  assign cell_source[SOURCE_PENDING + 3]   = pending_data[1][255:128];
   assign cell_source[SOURCE_FORWARD]       = m2_forward_data[127:0];
   assign cell_source[SOURCE_FORWARD + 1]   = m2_forward_data[255:128];
   assign cell_source[SOURCE_RUN_SAME]      = run_cell;
@@ -369,8 +397,10 @@ module hbe_map (
 
   assign other_source[SOURCE_M4]           = m4_data[255:128];
   assign other_source[SOURCE_M4 + 1]       = m4_data[127:0];
-  assign other_source[SOURCE_PENDING]      = pending_data[255:128];
-  assign other_source[SOURCE_PENDING + 1]  = pending_data[127:0];
+  assign other_source[SOURCE_PENDING]      = pending_data[0][255:128];
+  assign other_source[SOURCE_PENDING + 1]  = pending_data[0][127:0];
+  assign other_source[SOURCE_PENDING + 2]  = pending_data[1][255:128];
+  assign other_source[SOURCE_PENDING + 3]  = pending_data[1][127:0];
   assign other_source[SOURCE_FORWARD]      = m2_forward_data[255:128];
   assign other_source[SOURCE_FORWARD + 1]  = m2_forward_data[127:0];
   assign other_source[SOURCE_RUN_SAME]     = run_other;
@@ -506,49 +536,60 @@ module hbe_map (
     end
   end
 
-  // A newer value of the pending word on its way into M4 cancels the pending write, which
-  // would otherwise overwrite it later.
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_start) begin
-      pending_valid <= 1'b0;
-    end else if (m4_to_pending) begin
-      pending_valid <= 1'b1;
-    end else if (pending_write || pending_cancel) begin
-      pending_valid <= 1'b0;
+  // Pending writes
+  // A newer value of a pending word on its way into M4 cancels the pending write, which would
+  // otherwise overwrite it later. The first free register loads M4's word and data in every
+  // cycle, and only its valid flag waits for M1's compare, which keeps the compare off the
+  // 256-bit load enables.
+  logic [7:0]   pending_target [2];
+  logic [255:0] pending_east_data [2];
+  logic [1:0]   pending_load;
+
+  assign pending_load = {!pending_free[0] && pending_free[1], pending_free[0]};
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_pending
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear_start) begin
+        pending_valid[slot] <= 1'b0;
+      end else if (m4_to_pending && pending_slot == 1'(slot)) begin
+        pending_valid[slot] <= 1'b1;
+      end else if (pending_write[slot] || pending_cancel[slot]) begin
+        pending_valid[slot] <= 1'b0;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (m4_to_pending) begin
-      pending_word <= m4_word;
-      pending_data <= m4_data;
+    always_ff @(posedge clk) begin
+      if (m4_valid && pending_load[slot]) begin
+        pending_word[slot] <= m4_word;
+        pending_data[slot] <= m4_data;
+      end
     end
-  end
 
-  // The pending macro is decoded from the pending register rather than held in flops of its
-  // own, because those flops would load m4_to_pending, the pending data's load enable, which
-  // is on the critical path. The decode settles long before M1's read select.
-  logic [7:0] pending_target;
+    assign pending_target[slot] = {8{pending_valid[slot]}} & (8'd1 << pending_word[slot][10:8]);
 
-  assign pending_target = {8{pending_valid}} & (8'd1 << pending_word[10:8]);
-
-  // The east pin channel's macros (4 to 7) take the pending data from a copy of their own, which
-  // loads only words of those macros, so that M4's data alone crosses the SRAM columns. Whenever
-  // the pending word belongs to one of them, the copy holds its data.
-  logic [255:0] pending_east_data;
-
-  always_ff @(posedge clk) begin
-    if (m4_to_pending && m4_word[10]) begin
-      pending_east_data <= m4_data;
+    // The east pin channel's macros (4 to 7) take the pending data from a copy of their own,
+    // which loads only words of those macros, so that M4's data alone crosses the SRAM columns.
+    always_ff @(posedge clk) begin
+      if (m4_valid && pending_load[slot] && m4_word[10]) begin
+        pending_east_data[slot] <= m4_data;
+      end
     end
+
+`ifdef FORMAL
+    always_comb begin
+      if (pending_valid[slot] && pending_word[slot][10]) begin
+        assert (pending_east_data[slot] == pending_data[slot]);
+      end
+    end
+`endif
   end
 
 `ifdef FORMAL
   always_comb begin
-    if (pending_valid && pending_word[10]) begin
-      assert (pending_east_data == pending_data);
-    end
     assert (m4_target == ({8{m4_valid}} & (8'd1 << m4_word[10:8])));
+    if (&pending_valid) begin
+      assert (pending_word[0] != pending_word[1]);
+    end
   end
 `endif
 
@@ -569,30 +610,37 @@ module hbe_map (
   end
 
   // Macro ports
-  // M4 writes its macro unless M1 reads it, and the pending write takes a macro that
-  // neither M1 nor M4 wants. Only the read select depends on M1's compare.
+  // M4 writes its macro unless M1 reads it, and a pending write takes a macro that neither
+  // M1 nor M4 wants. Only the read select depends on M1's compare.
   for (genvar macro = 0; macro < 8; macro++) begin : g_port
     logic read_select;
     logic write_select;
     logic take_m4;
-    logic take_pending;
+    logic [1:0]   take_pending;
     logic [7:0]   write_address;
-    logic [255:0] pending_source;
+    logic [255:0] pending_source [2];
 
     assign read_select  = read_now && m1_word[10:8] == 3'(macro);
-    assign write_select = (m4_target[macro] || pending_target[macro]) && !read_select;
+    assign write_select = (m4_target[macro] || pending_target[0][macro] || pending_target[1][macro])
+                        && !read_select;
 
-    // The write data and address come from registered state alone. The pending write never
+    // The write data and address come from registered state alone. A pending write never
     // takes a macro that M4 targets, so M4's word is the right choice whenever M4 targets
-    // this macro. The AND-OR form maps each data bit to one gate beside its macro.
-    assign take_m4        = !clear_busy && m4_target[macro];
-    assign take_pending   = !clear_busy && !m4_target[macro];
-    assign pending_source = macro < 4 ? pending_data : pending_east_data;
-    assign write_address  = m4_target[macro] ? m4_word[7:0] : pending_word[7:0];
+    // this macro, and the first pending register goes ahead of the second. The AND-OR form
+    // maps each data bit to one gate beside its macro.
+    assign take_m4         = !clear_busy && m4_target[macro];
+    assign take_pending[0] = !clear_busy && !m4_target[macro] && pending_target[0][macro];
+    assign take_pending[1] = !clear_busy && !m4_target[macro] && !pending_target[0][macro];
+    assign pending_source[0] = macro < 4 ? pending_data[0] : pending_east_data[0];
+    assign pending_source[1] = macro < 4 ? pending_data[1] : pending_east_data[1];
+    assign write_address = m4_target[macro] ? m4_word[7:0]
+                         : pending_target[0][macro] ? pending_word[0][7:0] : pending_word[1][7:0];
     assign ram_write_data[256*macro +: 256] = ({256{take_m4}} & m4_data)
-                                            | ({256{take_pending}} & pending_source);
+                                            | ({256{take_pending[0]}} & pending_source[0])
+                                            | ({256{take_pending[1]}} & pending_source[1]);
 
-    assign ram_enable[macro] = clear_busy || read_select || m4_target[macro] || pending_target[macro];
+    assign ram_enable[macro] = clear_busy || read_select || m4_target[macro]
+                             || pending_target[0][macro] || pending_target[1][macro];
     assign ram_write[macro]  = clear_busy || write_select;
 
     always_comb begin
