@@ -32,8 +32,10 @@ def build(out):
     command = ["verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--Mdir", obj, "--binary", "-j", "4", "--top-module", "map_rate_tb", "-o", "bench"]
     with open(os.path.join(out, "build.log"), "w") as log:
-        subprocess.run(command + [os.path.join(ROOT, f) for f in SOURCES], cwd=out, stdout=log,
-                       stderr=subprocess.STDOUT, check=True)
+        built = subprocess.run(command + [os.path.join(ROOT, f) for f in SOURCES], cwd=out, stdout=log,
+                               stderr=subprocess.STDOUT)
+    if built.returncode != 0:
+        sys.exit(f"map rate: FAIL, the Verilator build failed (log in {out}/build.log)")
     return os.path.join(obj, "bench")
 
 
@@ -92,6 +94,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "map_rate"))
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
+    args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
     bench = build(args.out)
     failed = 0
