@@ -1,8 +1,10 @@
 // The map pipeline before the M1 source decision (hbe_map_before, the RTL of commit
-// f2130b0 that run_proofs.sh extracts and gives the per-macro write rule with
-// map_before_write.patch) against the current hbe_map. Both read the same free SRAM data.
-// Every output is compared in every cycle, from a reset in the first cycle, except the write
-// data, which must match only at each macro that the reference writes in that cycle.
+// f2130b0 that run_proofs.sh extracts and patches to the current write rule and its two
+// pending registers with map_before_write.patch) against the current hbe_map. Both read the
+// same free SRAM data.
+// Every output is compared in every cycle, from a reset in the first cycle, except the
+// address and write data of each macro. The address must match while the reference enables
+// the macro, and the write data while it writes it.
 module map_miter (
   input logic          clk,
   input logic          rst_n,
@@ -72,10 +74,14 @@ module map_miter (
     end
   end
 
-  // Address of each macro, and its write data while it is written
+  // Address of each macro while it is enabled, and its write data while it is written. An
+  // idle macro shows the current map's second pending address, which loads whenever that
+  // register is free and M4 holds a word, so the reference cannot track it.
   for (genvar macro = 0; macro < 8; macro++) begin : g_macro
     always_comb begin
-      assert (g_copy[0].ram_address[8*macro +: 8] == g_copy[1].ram_address[8*macro +: 8]);
+      if (g_copy[0].ram_enable[macro]) begin
+        assert (g_copy[1].ram_address[8*macro +: 8] == g_copy[0].ram_address[8*macro +: 8]);
+      end
       if (g_copy[0].ram_write[macro]) begin
         assert (g_copy[1].ram_write_data[256*macro +: 256] == g_copy[0].ram_write_data[256*macro +: 256]);
       end
@@ -84,31 +90,41 @@ module map_miter (
 
   // Write rule of the reference, one access per macro and cycle
   for (genvar macro = 0; macro < 8; macro++) begin : g_port_rule
-    logic pending_writes;
+    logic       m4_writes;
+    logic [1:0] pending_writes;
 
-    assign pending_writes = g_copy[0].g_before.u_map.pending_write
-                         && g_copy[0].g_before.u_map.pending_word[10:8] == 3'(macro);
+    assign m4_writes      = g_copy[0].g_before.u_map.g_port[macro].m4_writes;
+    assign pending_writes = g_copy[0].g_before.u_map.g_port[macro].pending_writes;
 
     always_comb begin
-      assert (!(g_copy[0].g_before.u_map.g_port[macro].m4_writes && pending_writes));
+      assert (!(m4_writes && pending_writes != 2'b00));
+      assert (pending_writes != 2'b11);
       assert (!(g_copy[0].g_before.u_map.g_port[macro].read_select
                 && g_copy[0].g_before.u_map.g_port[macro].write_select));
     end
   end
 
-  // A live pending word is never overwritten, and M4 never holds the pending word, so a
-  // pending write cannot land after a newer value of its word. The first two assertions make
-  // this inductive: M3 merges exactly when its word is the run's, so M4 never holds the
-  // run's word.
+  // A live pending word is never overwritten, M4 never holds a pending word, and the two
+  // pending registers never hold one word, so a pending write cannot land after a newer value
+  // of its word. The first two assertions make this inductive: M3 merges exactly when its
+  // word is the run's, so M4 never holds the run's word.
   always_comb begin
     assert (!g_copy[0].g_before.u_map.m3_valid || g_copy[0].g_before.u_map.m3_merge
             == (g_copy[0].g_before.u_map.run_valid && g_copy[0].g_before.u_map.run_word == g_copy[0].g_before.u_map.m3_word));
     assert (!(g_copy[0].g_before.u_map.m4_valid && g_copy[0].g_before.u_map.run_valid
               && g_copy[0].g_before.u_map.m4_word == g_copy[0].g_before.u_map.run_word));
-    assert (!(g_copy[0].g_before.u_map.m4_to_pending && g_copy[0].g_before.u_map.pending_valid
-              && !g_copy[0].g_before.u_map.pending_write && !g_copy[0].g_before.u_map.pending_cancel));
-    assert (!(g_copy[0].g_before.u_map.m4_valid && g_copy[0].g_before.u_map.pending_valid
-              && g_copy[0].g_before.u_map.m4_word == g_copy[0].g_before.u_map.pending_word));
+    assert (!(g_copy[0].g_before.u_map.pending_valid == 2'b11
+              && g_copy[0].g_before.u_map.pending_word[0] == g_copy[0].g_before.u_map.pending_word[1]));
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_pending_rule
+    always_comb begin
+      assert (!(g_copy[0].g_before.u_map.m4_to_pending && g_copy[0].g_before.u_map.pending_slot == 1'(slot)
+                && g_copy[0].g_before.u_map.pending_valid[slot]
+                && !g_copy[0].g_before.u_map.pending_write[slot] && !g_copy[0].g_before.u_map.pending_cancel[slot]));
+      assert (!(g_copy[0].g_before.u_map.m4_valid && g_copy[0].g_before.u_map.pending_valid[slot]
+                && g_copy[0].g_before.u_map.m4_word == g_copy[0].g_before.u_map.pending_word[slot]));
+    end
   end
 
   // Lemmas: the state of the two versions corresponds, stage by stage. The queue and the
@@ -196,8 +212,17 @@ module map_miter (
       assert (g_copy[0].g_before.u_map.run_data == new_run_data);
       assert (g_copy[0].g_before.u_map.m4_word == g_copy[1].g_after.u_map.m4_word);
       assert (g_copy[0].g_before.u_map.m4_data == g_copy[1].g_after.u_map.m4_data);
-      assert (g_copy[0].g_before.u_map.pending_word == g_copy[1].g_after.u_map.pending_word);
-      assert (g_copy[0].g_before.u_map.pending_data == g_copy[1].g_after.u_map.pending_data);
+    end
+  end
+
+  // The current map loads a free pending register whenever M4 holds a word, so the pending
+  // registers match only while they are valid.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_pending_state
+    always_comb begin
+      if (g_copy[0].g_before.u_map.pending_valid[slot]) begin
+        assert (g_copy[0].g_before.u_map.pending_word[slot] == g_copy[1].g_after.u_map.pending_word[slot]);
+        assert (g_copy[0].g_before.u_map.pending_data[slot] == g_copy[1].g_after.u_map.pending_data[slot]);
+      end
     end
   end
 

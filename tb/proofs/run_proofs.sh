@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Proofs of tb/proofs: port equivalence of the surviving mutants, the map pipeline against its
-# version before the M1 source decision (given the per-macro write rule by map_before_write.patch),
-# and the same harnesses on mutants that the benches kill.
+# version before the M1 source decision (given the current write rule, two pending registers
+# included, by map_before_write.patch), and the same harnesses on mutants that the benches kill.
 # Usage: tb/proofs/run_proofs.sh [OUT] [SECONDS] [HARNESS:TASK:WANTED[:LIMIT] ...]. OUT defaults
 # to build/proofs, SECONDS (the limit of each task without a LIMIT of its own) to 300. Entries on
 # the command line replace the list below. The exit status is 0 only when every task gives the
