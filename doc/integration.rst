@@ -8,6 +8,12 @@ south edge. Inside, four copies of the hardened channel partition ``hbe_chan`` a
 SRAMs fill the foot under the notch. Behaviour at the ports and the register map are given in the *Olearia-HBE interface
 specification*, and the structure in the *Olearia-HBE design plan*.
 
+These notes describe release 1.2, the last release with both levels signed off, and its hand-off views are the
+ones to integrate. The current design adds a second pending-write register to the map and regroups the partition's
+rx_clk leaves. Its run R13 signs off the partition and meets the rx_clk window from the block pin in every lane
+(172.0 to 212.9 ps at SS, 124.1 to 160.5 ps at FF), but the top fails sign-off on its cell count and on slew inside
+the map, so no views of it are released (run record *Run R13*).
+
 Every figure here names the run that produced it. Release 1.2 is run R12, one ``make signoff`` at commit 53e3b92. It
 took the partition's layout from run P9 and the top's synthesis and floorplan from the build folder as they stood, built
 the top from placement to GDS, ran sign-off on both levels, and then ran the hand-off and the project's own checks

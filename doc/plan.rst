@@ -680,7 +680,10 @@ As built
 --------
 
 The figures in this section come from run R12, release 1.2. The partition is signed off in that run
-(``SIGNOFF PASS``, 28 checks), and so is the top level (``SIGNOFF PASS``, 29 checks).
+(``SIGNOFF PASS``, 28 checks), and so is the top level (``SIGNOFF PASS``, 29 checks). The map with two pending-write
+registers and the partition with its rx_clk leaves grouped by side were laid out in run R13: the partition signs off
+and the rx_clk window is met, while the top fails sign-off on its cell count (50,191 against 48,000) and on slew at
+20 pins of the map (0.341 ns at SS), and its map takes 4,153 um2 in synthesis against 3,393 um2 in release 1.2.
 
 Flat timing fails on the core_clk skew and on the rx_clk window, as given below. Timing through the SRAMs rests on
 the kit's typical-only models, so it is an estimate.

@@ -1,5 +1,5 @@
-Partition rx_clk tree after the release 1.2 RTL (runs P6 to P9, T24)
-=====================================================================
+Partition rx_clk tree after the release 1.2 RTL (runs P6 to P10, T24)
+======================================================================
 
 The release 1.2 RTL adds 16 flops to the partition (each word's guard and the filters' copy of the rank) and
 changes nothing on the rx_clk side. Global placement still moved the lane's other rx_clk registers (FIFO pointers,
@@ -64,6 +64,43 @@ miss stands in ``signoff/pending`` under ``hbe_chan_clocks``.
 Next: the estimate cannot place a leaf within a few ps, so the leaves should be sized on the routed database from
 extracted arrivals (an ECO stage that swaps leaf sizes and routes the changed nets again), and the group of FIFO
 registers next to the return driver should be split by position, not by height.
+
+P10: branch registers grouped by side
+-------------------------------------
+
+The leaf sweep of P9's tree stage showed why the sizes could not close the window: a leaf's size moves its sinks'
+arrival by only 6 to 12 ps (BUFx8 is slower than BUFx6f and BUFx12f), while the FIFO drop counters at x 67 to 74 um
+sit 70 um from the pointer synchronizers at x 1 to 6 um, and grouping by height alone put both on one leaf.
+``u_rx_branch_1`` (at x 60 um) reached the drop counters at 114.9 ps at FF, and ``u_rx_branch_0`` (at x 32 um)
+reached the same kind of register at 129.5 ps. P10 splits the branch registers at the widest gap in x (46.5 um),
+groups each side by height (34 registers in three groups, 15 in one), and keeps every leaf at x 32 um or further
+west, so that the near side's own net makes up its shorter run. The placement is P9's::
+
+    hbe_chan cts: rx_clk branch registers split at a 46.5 um gap in x, 34 and 15 registers in 3 and 1 groups
+
+Per leaf, from the partition pin (extracted, SS late and FF early):
+
+==================  =====  ===============  ===============
+leaf                sinks  SS               FF
+==================  =====  ===============  ===============
+u_rx_spine_0        21     208.1-209.6 ps   133.1-134.4 ps
+u_rx_spine_1        22     207.4-209.1 ps   132.4-133.8 ps
+u_rx_spine_2        22     202.0-203.6 ps   127.9-129.2 ps
+u_rx_branch_0       11     203.2-204.1 ps   129.9-130.7 ps
+u_rx_branch_1       11     204.6-211.4 ps   130.2-135.9 ps
+u_rx_branch_2       12     201.6-202.6 ps   128.5-129.3 ps
+u_rx_branch_3       15     197.8-199.1 ps   122.2-123.3 ps
+==================  =====  ===============  ===============
+
+The partition's clock report passes (every rx_clk register 169.5 to 211.4 ps at SS and 122.2 to 159.7 ps at FF
+against 120 to 214 ps) and so does sign-off::
+
+    SIGNOFF PASS hbe_chan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    figures: ... setup_slack_ns=0.040727 hold_slack_ns=0.007934 ...
+
+The margins are small at both ends: 2.6 ps under the partition's ceiling at SS (``u_rx_branch_1``, whose group
+holds the write-flush synchronizer 15 um east of its pointer synchronizers) and 2.2 ps over its floor at FF (the
+drop counters on ``u_rx_branch_3``). P10 is the release 1.3 partition.
 
 T24: the top on P6
 ------------------

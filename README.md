@@ -7,42 +7,38 @@ samples and run every pixel through a 20-entry sliding rank filter. The top leve
 channels by sample tag, drives the 4x56-bit baseline stream to the defect classifier and accumulates a polar haze map
 of 4,096 cells in eight 256x256 SRAMs, read over AHB-Lite.
 
-![Top level routed](runs/img/olearia_hbe_final_R12.png)
+![Top level routed](runs/img/olearia_hbe_final_R13.png)
 
-*Top level routed (run R12, the release 1.2 run): the four partitions on the west edge, the SRAM array under the
-notch with the map logic in its pin channels, and the M5 to M7 wiring over the SRAMs.*
+*Top level routed (run R13, main at commit a1a48e3): the four partitions on the west edge, the SRAM array under
+the notch with the map logic in its pin channels, and the M5 to M7 wiring over the SRAMs.*
 
-**Release 1.2: both levels signed off; three project checks miss.** Release 1.2 is run R12, `make signoff` in a
-clone of main at commit 53e3b92, started at 03:45 UTC and ended at 07:14 UTC (208 minutes). It is not a run from an
-empty build folder: the partition's stages came from run P9's build folder, made from the same files and settings
-on the same 8 threads, so the stage runner found them unchanged and `make signoff` ran the partition's sign-off and
-checks on them, and the top from global placement on (the top's synthesis, floorplan and grid were unchanged from an
-earlier start in the same clone). The partition's runs P6 to P9 (record *Partition rx_clk tree after the release
-1.2 RTL*) took the rx_clk tree to sign-off after the release 1.2 RTL moved its registers. Both levels end
-`SIGNOFF PASS`: the partition `hbe_chan` with 28 checks passed, the top `olearia_hbe` with 29 (setup +21.0 ps at
-SS, hold +4.9 ps at FF, shift hold +18.6 ps at SS, +4.9 ps at FF, worst slew 0.255 ns at SS and 0.272 ns at FF, 0 routing violations, IR drop 0.91% on VDD and 1.56% on VSS). Both
-levels' figures are recorded in `runs/signoff.csv` by that run. Of the project's own checks, the hand-off, the
-partition's floorplan check, scan shift through all 24 chains, the four-state reset runs, SLVT share and channel
-widths pass. Three fail:
+**Main is not signed off; release 1.2 is the last signed-off release.** Main carries two changes since release 1.2:
+the map's second pending-write register, so that every order of up to four words of one macro runs at one update
+per core cycle (*RTL freeze*), and the partition's rx_clk leaves grouped by side, which bring every rx_clk register
+of every lane back into the window. Run R13 is `make signoff` on them, in a clone at commit a1a48e3 (271 minutes,
+with the partition's stages found built by run P10 from the same files and settings). The partition `hbe_chan`
+ends `SIGNOFF PASS` (28 checks, setup +40.7 ps, hold +7.9 ps), and so do its clock report, the per-lane capture
+report and the rx_clk window in flat timing (172.0 to 212.9 ps at SS, 124.1 to 160.5 ps at FF from the block pin).
+The top `olearia_hbe` ends `SIGNOFF FAIL` on two checks:
 
-- flat timing: core_clk skew through the hierarchy is 115.4 ps at SS against 100 ps (75.7 ps at FF), registers
-  from 388.5 to 503.9 ps;
-- flat timing and the per-lane capture report: one group of FIFO registers in every lane is outside the rx_clk
-  window from the block pin (220.9 ps at SS against 220 ps, 116.7 ps at FF against 120 ps); the 65 capture flops
-  of every lane are inside it, with a spread of at most 28.7 ps at SS and 14.8 ps at FF and at least 453.9 ps of slack;
-- the partition's clock report: the same two rx_clk leaves miss the partition's share of that window (219.3 ps at
-  SS against 214 ps, 114.9 ps at FF against 120 ps).
+- size: 50,191 cells against at most 48,000 (buffers and ties aside), because the second register and its muxes
+  took the map from 3,393 to 4,153 um2 in synthesis;
+- electrical: 20 pins at SS and 22 at FF over the 0.32 ns slew limit inside the map (worst 0.341 ns at SS).
 
-The work is therefore not accepted yet, and the three items stay open in `signoff/pending` and under *Open items*.
-Release 1.2 fixes six faults of release 1.1 against the interface specification (below, *RTL freeze*).
+Its slack passes (setup +6.5 ps at SS, hold +5.2 ps at FF), and flat timing misses only core_clk skew (121.9 ps at
+SS against 100 ps). All three stand in `signoff/pending` (record *Run R13*). `runs/signoff.csv` holds R13's
+figures.
 
-Release 1.1 (run R11, commit 78dfbac) signed off both levels with a flat skew of 127.7 ps and met the rx_clk
-window; its records are kept in `runs/release_1_1/`.
+Release 1.2 is run R12, `make signoff` at commit 53e3b92 (208 minutes, with the partition of run P9 already
+built): both levels `SIGNOFF PASS` (top 29 checks, setup +21.0 ps at SS, hold +4.9 ps at FF). Its hand-off views
+are the ones to integrate. It misses flat core_clk skew (115.4 ps at SS) and the rx_clk window on one group of FIFO
+registers per lane (220.9 ps at SS, 116.7 ps at FF), and its map runs some orders of four words of one macro below
+one update per cycle. Its records are in `runs/release_1_2/`, and release 1.1's (run R11) in `runs/release_1_1/`.
 
 ## Targets and results
 
 Every figure in this table comes from run R12 (release 1.2), except the starting utilization of the top and the
-latency by construction, which that run does not measure.
+latency by construction, which that run does not measure. Run R13's differences are given above and in its record.
 
 | target (statement of work) | limit | measured in R12 |
 |---|---|---|
@@ -86,7 +82,8 @@ top's early sign-off on its synthesized netlist. It took 17 minutes (1,008 s) on
 clone with an empty HOME, at commit 8dd274a, 951 s at commit c8998a6, 1,039 s at commit 03f4df1, 1,130 s at
 commit 197443d, 1,129 s at commit f0c8a2f, 1,011 s at commit 3165b97, 777 s at commit 1c5b00e (the release 1.1 records), 656 s at commit a1e914d and 873 s at
 commit 0451aea (the release 1.2 RTL and partition, with the release run on the machine) and 845 s at commit
-b3cb19a (the release 1.2 records; later commits change only this line).
+b3cb19a (the release 1.2 records), and 1,044 s at commit c32d4c8 (the map's two pending registers and `make
+map-rate`, with run R13 on the machine).
 
 `make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run --record` on the
 partition and on the top, and runs the hand-off and the project's own checks (partition clock report, flat
@@ -167,9 +164,21 @@ check that fails on release 1.1 and passes now (commits `6c10d17`, `1784d33`, `c
 | the first status copy after hresetn was one taken before it | the status toggle and acknowledge keep running through hresetn | `olearia_hbe_tb` `resets` |
 
 The guard blocks of `config_in_traffic` use constant samples, to keep the outcomes that the specification allows
-within the bench's limit, so on their own they do not catch a guard read at two stages of one word. Some orders of
-four words of one macro still run below one update per cycle (0.7 at worst, DR-27), which the specification now
-states.
+within the bench's limit, so on their own they do not catch a guard read at two stages of one word.
+
+A third change came after release 1.2 (commit `dc95e15`, with its check in `d07d2b2`): the map has two
+pending-write registers, so that every order of up to four different words of one macro runs at one update per
+core cycle, as the interface specification's *Haze map* requires (design reviews DR-27 and DR-32). The registers
+load M4's word and data from registered state, and only their valid flags depend on M1's compare.
+
+| fault in release 1.2 | fix | check |
+|---|---|---|
+| orders such as `a b a c d b d`, `a b x y c d` and `x a b d c` of four words of one macro ran at 0.7 to 0.92 updates per cycle and lost sets in bursts after a core_clk stop | two pending-write registers | `olearia_hbe_tb` `merge` (nine orders in bursts after a 55 rx-cycle core_clk stop; release 1.2 loses 19 to 54 sets per block), `make map-rate` |
+
+`make map-rate` (in `make ci`) runs the map alone under Verilator: every order of up to four words of one macro of
+up to eight updates, every order of up to five with up to two words of other macros after each, and 1,000 random
+mixes of two or three macros must run at one update per cycle with the right sums. It fails on the release 1.2
+map.
 
 ## Open items
 
@@ -184,8 +193,8 @@ states.
   applied. What limits the loop now is clock skew within the datapath column. The trial patches in `runs/patches/`
   are outside the build and CI: T18, T19 and T23 (flow) apply at commit 0451aea, T17 (RTL) at commit 1a8926a,
   before the map's write change.
-- Flat core_clk skew: 115.4 ps at SS in release 1.2 (R12) against the 100 ps limit (75.7 ps at FF), registers from
-  388.5 to 503.9 ps (release 1.1: 127.7 ps, up to the east pin channel's pending copy at 520.6 ps; T10: 82.7 ps,
+- Flat core_clk skew: 121.9 ps at SS on main (R13) and 115.4 ps in release 1.2 (R12) against the 100 ps limit
+  (77.5 and 75.7 ps at FF), R13's registers from 389.7 to 511.6 ps (release 1.1: 127.7 ps, up to the east pin channel's pending copy at 520.6 ps; T10: 82.7 ps,
   before that copy existed). It stays in `signoff/pending`. In R11 the east channel's registers were clocked
   through a level-6 driver in the west channel and a channel buffer 75 um east of it, one level and a crossing
   behind the west channel's registers. Three different attempts at that branch missed: T18 (late leaves onto the
@@ -194,14 +203,10 @@ states.
   level-4 driver with three crossing wires, whose stage extracted at 109 ps, and the skew came to 136.6 ps (run
   record *Flat skew, channel clock buffers*). Not tried yet: a dedicated driver for each crossing wire, and the
   partitions' pins later by a trunk delay.
-- rx_clk window: in every lane of release 1.2 one group of FIFO registers lies outside the window from the block
-  pin (flat: 220.9 ps at SS against 220 ps, 116.7 ps at FF against 120 ps), and the partition's clock report
-  misses its share of the window on two leaves (219.3 ps at SS against 214 ps, 114.9 ps at FF against 120 ps).
-  The release 1.2 RTL moved the lane's rx_clk registers in placement; the tree's leaves are sized on placement
-  estimates, which missed the routed result by up to 25 ps on a small leaf (runs P6 to P9). The capture flops
-  are inside the window at both corners. Next: size the leaves on the routed database from extracted arrivals,
-  and group the FIFO registers by position. It stays in `signoff/pending` (flat timing, capture report and the
-  partition's clock report).
+- Top size and slew on main (run R13): 50,191 cells against sign-off's 48,000, and 20 pins at SS over the 0.32 ns
+  slew limit inside the map. The map's area has to come down with its rate kept. Not tried yet: one pending
+  source per SRAM column instead of per macro, and the second register without an east copy, both to be judged
+  first by `make map-rate`.
 - The ECO stage routes its new buffers' nets with the incremental router, whose layer assignment is not
   resistance-aware. Its first version routed every net on a changed cell again and made setup worse (T8 copy: -53.9
   to -106.7 ps; T10: -58.0 to -71.3 ps).
@@ -214,9 +219,11 @@ states.
   stuck at 1, and `capture_enable` stuck at 1 in `rx_valid & capture_enable`) are proved equivalent at the ports by
   k-induction in `tb/proofs/`, under the harnesses' stated constraints (run record *Mutant proofs*). Signoff does not
   read these proofs, so its mutation figures still list them as survivors.
-- The map pipeline is proved equivalent by 2-induction, on Yices and on z3, to its version before the M1 source
-  decision given the current write rule (a write address per macro), with the reference's own port and ordering
-  assertions.
+- The map pipeline is proved equivalent by 2-induction on Yices (about 7 to 9 minutes) to its version before the
+  M1 source decision given the current write rule and both pending registers, with the reference's own port and
+  ordering assertions. On z3 the proof was still undecided after two hours, and a run on a mutant with the free
+  rule's M1 term removed ended undecided rather than failing, so the harness has not been seen to fail on a bad
+  input since that change. `make map-rate` fails on that mutant.
 - The top's stitch writes no chain list, so the hand-off's scan description traces the top's 8 chains from the
   netlist and compares only the partition's with a list.
 - The merged GDS carries the KLayout placement-blockage marker (31/0) over the notch and the partitions' FIFO halos;
