@@ -156,17 +156,16 @@ module hbe_map (
   // Pipeline registers
   localparam int COPIES  = 4;
   localparam int SLICE   = 128 / COPIES;
-  localparam int SOURCES = 28;
+  localparam int SOURCES = 24;
 
   // M2 sources, each giving the cell and its other half
   localparam int SOURCE_RAM       = 0;
   localparam int SOURCE_M4        = 16;
-  localparam int SOURCE_PENDING   = 18;
-  localparam int SOURCE_FORWARD   = 22;
-  localparam int SOURCE_RUN_SAME  = 24;
-  localparam int SOURCE_RUN_CROSS = 25;
-  localparam int SOURCE_CHAIN_RUN = 26;
-  localparam int SOURCE_CHAIN_M3  = 27;
+  localparam int SOURCE_FORWARD   = 18;
+  localparam int SOURCE_RUN_SAME  = 20;
+  localparam int SOURCE_RUN_CROSS = 21;
+  localparam int SOURCE_CHAIN_RUN = 22;
+  localparam int SOURCE_CHAIN_M3  = 23;
 
   logic         m1_valid;
   logic         m1_snapshot;
@@ -243,14 +242,15 @@ module hbe_map (
   assign read_now    = read_needed && !stall;
   assign m1_advance  = m1_valid && !stall;
 
-  // Every macro has its own write address, so a pending write drains in any cycle in which M4
-  // does not target its macro and M1 does not read it. With both registers on one macro, the
-  // first drains. A register is free when it is empty or sure to drain whatever M1 decides:
-  // its macro is neither M4's nor that of M1's word, and the other register does not hold it
-  // back. M4's word goes to the first free register. Both terms come from registers, so the
-  // pending registers load from state alone and only their valid flags wait for M1's compare.
+  // A pending write drains in any cycle in which M4 does not target its macro and M1 does not
+  // read it, one per SRAM column. The first register has its column whenever M4 leaves its
+  // macro alone, and the second drains only in the other column then. A register is free when
+  // it is empty or sure to drain whatever M1 decides: its macro is neither M4's nor that of
+  // M1's word, and the first register does not hold its column. M4's word goes to the first
+  // free register. Both terms come from registers, so the pending registers and the column
+  // buses load and select from state alone, and only the valid flags wait for M1's compare.
   assign pending_blocked[0] = 1'b0;
-  assign pending_blocked[1] = pending_valid[0] && pending_word[0][10:8] == pending_word[1][10:8];
+  assign pending_blocked[1] = pending_idle_write[0] && pending_word[0][10] == pending_word[1][10];
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_pending_write
     assign pending_free[slot] = !pending_valid[slot]
@@ -296,15 +296,12 @@ module hbe_map (
   logic               run_next_match;
   logic               run_next_half;
   logic               m4_next_match;
-  logic [1:0]         pending_next_match;
   logic               merge_next;
   logic [SOURCES-1:0] select_next;
 
   assign run_next_match     = in_m3 || (!m3_valid && in_run);
   assign run_next_half      = m3_valid ? m3_half : run_half;
   assign m4_next_match      = run_ends && in_run;
-  // M1 never reads a word that is pending, so the match needs no read term.
-  assign pending_next_match = in_pending & ~pending_idle_write & ~pending_cancel;
   assign merge_next         = in_m2 || (!m2_valid && run_next_match);
 
   always_comb begin
@@ -323,10 +320,6 @@ module hbe_map (
       end
     end else if (m4_next_match) begin
       select_next[SOURCE_M4 + m1_half] = 1'b1;
-    end else if (pending_next_match[0]) begin
-      select_next[SOURCE_PENDING + m1_half] = 1'b1;
-    end else if (pending_next_match[1]) begin
-      select_next[SOURCE_PENDING + 2 + m1_half] = 1'b1;
     end else if (in_m4 || (|in_pending)) begin
       select_next[SOURCE_FORWARD + m1_half] = 1'b1;
     end else begin
@@ -384,10 +377,6 @@ module hbe_map (
 
   assign cell_source[SOURCE_M4]            = m4_data[127:0];
   assign cell_source[SOURCE_M4 + 1]        = m4_data[255:128];
-  assign cell_source[SOURCE_PENDING]       = pending_data[0][127:0];
-  assign cell_source[SOURCE_PENDING + 1]   = pending_data[0][255:128];
-  assign cell_source[SOURCE_PENDING + 2]   = pending_data[1][127:0];
-  assign cell_source[SOURCE_PENDING + 3]   = pending_data[1][255:128];
   assign cell_source[SOURCE_FORWARD]       = m2_forward_data[127:0];
   assign cell_source[SOURCE_FORWARD + 1]   = m2_forward_data[255:128];
   assign cell_source[SOURCE_RUN_SAME]      = run_cell;
@@ -397,10 +386,6 @@ module hbe_map (
 
   assign other_source[SOURCE_M4]           = m4_data[255:128];
   assign other_source[SOURCE_M4 + 1]       = m4_data[127:0];
-  assign other_source[SOURCE_PENDING]      = pending_data[0][255:128];
-  assign other_source[SOURCE_PENDING + 1]  = pending_data[0][127:0];
-  assign other_source[SOURCE_PENDING + 2]  = pending_data[1][255:128];
-  assign other_source[SOURCE_PENDING + 3]  = pending_data[1][127:0];
   assign other_source[SOURCE_FORWARD]      = m2_forward_data[255:128];
   assign other_source[SOURCE_FORWARD + 1]  = m2_forward_data[127:0];
   assign other_source[SOURCE_RUN_SAME]     = run_other;
@@ -542,6 +527,7 @@ module hbe_map (
   // cycle, and only its valid flag waits for M1's compare, which keeps the compare off the
   // 256-bit load enables.
   logic [7:0]   pending_target [2];
+  logic [7:0]   pending_drain_target;
   logic [255:0] pending_east_data [2];
   logic [1:0]   pending_load;
 
@@ -593,6 +579,15 @@ module hbe_map (
   end
 `endif
 
+  assign pending_drain_target = {8{!pending_blocked[1]}} & pending_target[1];
+
+  // Column write buses
+  logic [255:0] column_data [2];
+
+  assign column_data[0] = pending_idle_write[0] && !pending_word[0][10] ? pending_data[0] : pending_data[1];
+  assign column_data[1] = pending_idle_write[0] && pending_word[0][10] ? pending_east_data[0]
+                                                                      : pending_east_data[1];
+
   // Map clear
   logic [7:0] clear_address;
 
@@ -616,31 +611,26 @@ module hbe_map (
     logic read_select;
     logic write_select;
     logic take_m4;
-    logic [1:0]   take_pending;
-    logic [7:0]   write_address;
-    logic [255:0] pending_source [2];
+    logic take_pending;
+    logic [7:0] write_address;
 
     assign read_select  = read_now && m1_word[10:8] == 3'(macro);
-    assign write_select = (m4_target[macro] || pending_target[0][macro] || pending_target[1][macro])
+    assign write_select = (m4_target[macro] || pending_target[0][macro] || pending_drain_target[macro])
                         && !read_select;
 
     // The write data and address come from registered state alone. A pending write never
     // takes a macro that M4 targets, so M4's word is the right choice whenever M4 targets
-    // this macro, and the first pending register goes ahead of the second. The AND-OR form
-    // maps each data bit to one gate beside its macro.
-    assign take_m4         = !clear_busy && m4_target[macro];
-    assign take_pending[0] = !clear_busy && !m4_target[macro] && pending_target[0][macro];
-    assign take_pending[1] = !clear_busy && !m4_target[macro] && !pending_target[0][macro];
-    assign pending_source[0] = macro < 4 ? pending_data[0] : pending_east_data[0];
-    assign pending_source[1] = macro < 4 ? pending_data[1] : pending_east_data[1];
+    // this macro, and otherwise the column's bus holds the one pending write that may drain
+    // into it. The AND-OR form maps each data bit to one gate beside its macro.
+    assign take_m4      = !clear_busy && m4_target[macro];
+    assign take_pending = !clear_busy && !m4_target[macro];
     assign write_address = m4_target[macro] ? m4_word[7:0]
                          : pending_target[0][macro] ? pending_word[0][7:0] : pending_word[1][7:0];
     assign ram_write_data[256*macro +: 256] = ({256{take_m4}} & m4_data)
-                                            | ({256{take_pending[0]}} & pending_source[0])
-                                            | ({256{take_pending[1]}} & pending_source[1]);
+                                            | ({256{take_pending}} & column_data[macro / 4]);
 
     assign ram_enable[macro] = clear_busy || read_select || m4_target[macro]
-                             || pending_target[0][macro] || pending_target[1][macro];
+                             || pending_target[0][macro] || pending_drain_target[macro];
     assign ram_write[macro]  = clear_busy || write_select;
 
     always_comb begin
