@@ -42,6 +42,7 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
 
 # Cells before the repair, by name, with their footprint (the master without its Vt) and location
 source $::env(HBE_ROOT)/flow/olearia_hbe/eco_procs.tcl
+source $::env(HBE_ROOT)/flow/olearia_hbe/map_channels.tcl
 set before [cell_record]
 
 # Slew first, because repair_design stopped on the router's restored guides (RSZ-0074) once
@@ -51,6 +52,7 @@ set before [cell_record]
 # inserted 732 buffers, and routing that many nets again is what lost setup in T8's ECO.
 global_route -start_incremental
 repair_routed_slew 0
+split_slew_nets $::env(TOP_SLEW_SPLIT_BUFFER) eco
 
 # Setup by Vt swaps first, because a Vt flavour has the same pins and its nets keep their wires
 # below. With every move allowed, run T8's ECO brought setup to +10.2 ps on the extracted

@@ -112,3 +112,53 @@ proc delay_ahead_of {iterms tag suffix estimate} {
   puts [format "olearia_hbe: %s, %d delay stages, worst slack %.1f ps" $tag $stages \
     [tcl::mathfunc::min {*}[lmap name $names {pin_slack_min $name}]]]
 }
+
+# Nets over the slew limit after repair
+# repair_design sizes by its own wire estimate on a routed database (EST-0027), so a net that is
+# over the limit only on the extraction stays as it is (run R13: 74 enable pins of the map's
+# pending data behind one BUFx24, at 0.341 ns at SS). Each such net gets a buffer, at their
+# centre, for the half of its loads farther from its driver. Returns the number of nets split.
+proc split_slew_nets {buffer_cell tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)\s.*VIOLATED} $line - name]} continue
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+
+  set count 0
+  foreach net [dict values $nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+    if {[llength $loads] < 2} continue
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      set sum_x [expr {$sum_x + [lindex $load 2]}]
+      set sum_y [expr {$sum_y + [lindex $load 3]}]
+    }
+    incr count
+    buffer_loads $net [lmap load $far {lindex $load 1}] $master ${tag}_slew_split$count \
+      [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  }
+  puts "olearia_hbe $tag: $count nets over the slew limit split"
+  return $count
+}

@@ -51,6 +51,7 @@ global_route -start_incremental
 # Slew on the extraction of the last pass's routes, which the func pass could only estimate for
 # its own new nets
 repair_routed_slew 1
+split_slew_nets $::env(TOP_SLEW_SPLIT_BUFFER) $output
 
 # Hold in shift, with scan_en held at 1 as sign-off holds it
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {

@@ -99,16 +99,16 @@ $(TOP)/route.odb: $(TOP)/grt.odb flow/olearia_hbe/route.tcl $(TOP_TCL) \
 
 # Repair on extracted parasitics, and routing of what it changed, where the routed design misses
 $(TOP)/eco.odb: $(TOP)/route.odb flow/olearia_hbe/eco.tcl flow/olearia_hbe/extract.tcl \
-  flow/olearia_hbe/eco_procs.tcl $(TOP_BACKEND_TCL) \
-  $(call settings,$(TOP)/settings/eco,TOP_REPAIR_DONT_USE TOP_SLEW_MARGIN TOP_SETUP_MARGIN TOP_HOLD_MARGIN \
-    TOP_ROUTE_ITERATIONS)
+  flow/olearia_hbe/eco_procs.tcl flow/olearia_hbe/map_channels.tcl $(TOP_BACKEND_TCL) \
+  $(call settings,$(TOP)/settings/eco,TOP_REPAIR_DONT_USE TOP_SLEW_MARGIN TOP_SLEW_SPLIT_BUFFER TOP_SETUP_MARGIN \
+    TOP_HOLD_MARGIN TOP_ROUTE_ITERATIONS)
 	$(call run_stage,$(TOP_OPENROAD) flow/olearia_hbe/eco.tcl)
 
 # The same in shift mode, after the func pass
 $(TOP)/eco_shift.odb: $(TOP)/eco.odb flow/olearia_hbe/eco_shift.tcl flow/olearia_hbe/extract.tcl \
   flow/olearia_hbe/eco_procs.tcl flow/olearia_hbe/map_channels.tcl $(TOP_BACKEND_TCL) \
-  $(call settings,$(TOP)/settings/eco_shift,TOP_REPAIR_DONT_USE TOP_SLEW_MARGIN TOP_HOLD_MARGIN \
-    TOP_SHIFT_DELAY_BUFFER TOP_ROUTE_ITERATIONS)
+  $(call settings,$(TOP)/settings/eco_shift,TOP_REPAIR_DONT_USE TOP_SLEW_MARGIN TOP_SLEW_SPLIT_BUFFER \
+    TOP_HOLD_MARGIN TOP_SHIFT_DELAY_BUFFER TOP_ROUTE_ITERATIONS)
 	$(call run_stage,HBE_CORNERS=SS HBE_ECO_INPUT=eco HBE_ECO_OUTPUT=eco_shift_SS \
 	    $(TOP_OPENROAD) flow/olearia_hbe/eco_shift.tcl && \
 	  HBE_CORNERS=FF HBE_ECO_INPUT=eco_shift_SS HBE_ECO_OUTPUT=eco_shift \

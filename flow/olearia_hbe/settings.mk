@@ -51,6 +51,8 @@ export TOP_REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 # Slew is repaired to 80% of the limit before routing, because routed wires came out longer
 # (run T8: 45 pins over 0.32 ns at SS after extraction).
 export TOP_SLEW_MARGIN = 20
+# A net still over the limit on the routed extraction gets this buffer for its farther loads
+export TOP_SLEW_SPLIT_BUFFER = BUFx12f_ASAP7_75t_R
 # SE pins a scan enable buffer drives at most, in local clusters after the tree
 export TOP_SCAN_ENABLE_LOADS = 16
 export TOP_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
