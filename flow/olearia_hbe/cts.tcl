@@ -128,6 +128,11 @@ foreach lane {0 1 2 3} {
 }
 clock_tree_synthesis -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_CTS_BUFFERS) \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+
+# The tree builder leaves some of its buffers on the SRAMs, and legalization moves them into a
+# channel. The channel rule below is judged on the legal places, or a driver that ends up in the
+# channel gets a buffer after it all the same (run R13: 27.6 ps on the east branch at level 3).
+detailed_placement
 source $::env(HBE_ROOT)/flow/olearia_hbe/map_channels.tcl
 map_channel_clock_buffers $::env(TOP_CTS_CHANNEL_BUFFER)
 detailed_placement

@@ -149,12 +149,15 @@ proc buffer_loads {net loads master name x y} {
 # The tree builder clusters sinks across the SRAM columns: in run T4 one buffer in the west channel
 # drove seven leaf buffers in the east one over 243 um of wire and clocked 99 registers 135 ps
 # late. A tree net whose driver stands outside a channel and which has two or more loads in it
-# gets one buffer there for those loads.
+# gets one buffer there for those loads. Where every load of the driver but its dummy loads stands
+# in that channel, the driver itself moves there instead, because a buffer after it put the east
+# channel's registers a whole stage behind the west channel's (run R13: 511.6 ps against 473.9 ps).
 proc map_channel_clock_buffers {buffer_cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set channels [map_channels]
   set count 0
+  set moved 0
   foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
@@ -179,9 +182,29 @@ proc map_channel_clock_buffers {buffer_cell} {
       lassign $box x0 y0 x1 y1
       set x [expr {min(max($sum_x / [llength $members], $x0), $x1 - [$master getWidth])}]
       set y [expr {min(max($sum_y / [llength $members], $y0), $y1 - [$master getHeight])}]
+
+      # Driver into the channel
+      set dummies {}
+      set others 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || $iterm in $members} continue
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          lappend dummies [$iterm getInst]
+        } else {
+          incr others
+        }
+      }
+      if {!$others} {
+        foreach cell [concat $inst $dummies] {
+          $cell setLocation $x $y
+        }
+        incr moved
+        break
+      }
+
       buffer_loads $net $members $master map_channel_clock_buffer$count $x $y
       incr count
     }
   }
-  puts "map channels: $count clock buffers on tree nets into the channels"
+  puts "map channels: $count clock buffers on tree nets into the channels, $moved tree drivers moved into them"
 }
