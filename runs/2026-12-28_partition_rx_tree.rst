@@ -100,7 +100,7 @@ against 120 to 214 ps) and so does sign-off::
 
 The margins are small at both ends: 2.6 ps under the partition's ceiling at SS (``u_rx_branch_1``, whose group
 holds the write-flush synchronizer 15 um east of its pointer synchronizers) and 2.2 ps over its floor at FF (the
-drop counters on ``u_rx_branch_3``). P10 is the release 1.3 partition.
+drop counters on ``u_rx_branch_3``). P10 is the partition of runs R13 and R14.
 
 T24: the top on P6
 ------------------

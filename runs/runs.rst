@@ -119,7 +119,7 @@ report in ``flat/T15_report.txt``),
 ``2026-12-28_partition_rx_tree.rst`` (P6 to P10 and T24), ``2026-12-28_release_1_2.rst`` (R12, release 1.2: summary,
 worst paths and the partition's clock report in ``release_1_2/``, sign-off logs in ``signoff/``, flat report in
 ``flat/R12_report.txt``, capture report in ``capture/R12_capture_report.txt``),
-``2026-12-28_release_1_3_run.rst`` (R13: summary, worst paths and the partition's clock report in ``release_1_3/``,
+``2026-12-28_run_R13.rst`` (R13: summary, worst paths and the partition's clock report in ``R13/``,
 sign-off logs in ``signoff/``, flat report in ``flat/R13_report.txt``, capture report in
 ``capture/R13_capture_report.txt``).
 Pictures: ``img/hbe_chan_placed.png`` (P1), ``img/hbe_chan_final.png`` (P5), ``img/olearia_hbe_placed.png`` (T3),

@@ -45,6 +45,13 @@ module map_miter (
     end
   end
 
+`ifdef DEEP
+  always_comb begin
+    assume (set_data == '0);
+    assume (ram_read_data == '0);
+  end
+`endif
+
   // Reset in the first cycle
   logic started = 1'b0;
 
@@ -102,6 +109,12 @@ module map_miter (
       assert (!(g_copy[0].g_before.u_map.g_port[macro].read_select
                 && g_copy[0].g_before.u_map.g_port[macro].write_select));
     end
+  end
+
+  // One pending write per SRAM column
+  always_comb begin
+    assert (!(g_copy[0].g_before.u_map.pending_write == 2'b11
+              && g_copy[0].g_before.u_map.pending_word[0][10] == g_copy[0].g_before.u_map.pending_word[1][10]));
   end
 
   // A live pending word is never overwritten, M4 never holds a pending word, and the two
