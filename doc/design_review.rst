@@ -247,7 +247,7 @@ the plan's text, and found no lost or stale write. DR-27 to DR-31 are its findin
        one, so M1 stalls once in every seven cycles. The worst order of four words found, a b a c d b d, runs at
        0.7 per cycle. The plan had claimed the full rate for every order of four words.
      - medium
-     - Two pending-write registers (release 1.3), which take M4's word and data from registered state, so that
+     - Two pending-write registers, which take M4's word and data from registered state, so that
        M1's compare reaches only their valid flags (see below). Every order of up to four words of one macro now
        runs at one update per cycle.
      - olearia_hbe_tb test=merge (bursts after a core_clk stop of 55 rx cycles in nine orders, no loss and
@@ -278,14 +278,14 @@ the plan's text, and found no lost or stale write. DR-27 to DR-31 are its findin
      - The east SRAMs' copy of the pending data loads on ``m4_to_pending`` and an east macro, so the critical load
        enable drives about 256 more flop enables in the east pin channel, 87 um from the west channel.
      - low
-     - Release 1.3 loads both east copies from registered state with their pending registers, so the compare no
+     - Both east copies load from registered state with their pending registers, so the compare no
        longer reaches their enables.
      - sign-off slack check of the top, map proof (tb/proofs)
 
 Two pending-write registers
 ---------------------------
 
-Release 1.3 gives the map a second pending-write register (DR-27). A register is free when it is empty or sure to
+The map has a second pending-write register (DR-27). A register is free when it is empty or sure to
 be written in the same cycle, and M4's word goes to the first free one. The entry below was found by working
 through the new rule.
 
@@ -305,3 +305,45 @@ through the new rule.
      - The free rule also requires that M1's word is not of macro p. A conflict needs M1 and M4 on one macro, so
        the rule costs no rate. The register then drains in that cycle whatever M1 decides.
      - map rate sweep (stored sums; the rule without that term gives wrong words), map proof (tb/proofs)
+
+Column write bus
+----------------
+
+The map's pending writes now share one write-data bus per SRAM column, so each column takes at most one pending write
+a cycle, and a word that stays pending reaches M2 through the forward register. The change was reviewed against the
+interface specification's rate rule and the map's stored sums, by exhaustive sweeps of up to ten updates over two to
+four macros of one column and by random mixes. No order of up to four words of one macro stalled, and no sum was
+wrong. The entries below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-33
+     - The rate sweep's groups of up to four words never reach the cycle in which the second register waits for
+       the first one's column. A map whose bus follows ``pending_valid[0]``, or which writes the second register
+       with the first one's data, passes every one of them.
+     - medium
+     - The sweep has a group of 1,006 mixes of two to four macros of one column, with orders that hold the second
+       register back. Both faulty maps fail it.
+     - map rate sweep (make map-rate)
+   * - DR-34
+     - The map proof's reference kept the per-macro drain rule, so the proof failed its induction step on the
+       ram_enable and ram_write outputs.
+     - medium
+     - The reference follows the column rule, and the miter asserts that it never drains both registers into one
+       column.
+     - map proof (tb/proofs)
+   * - DR-35
+     - Mixes with five or more words of one macro can run slower than before, because the first register holds
+       its column even in a cycle in which M1 reads its macro. One such mix of 600 sets went from 1.000 to 0.952
+       updates per cycle.
+     - low
+     - Not changed. The interface specification lets five or more words of one macro run below the full rate. The
+       worst mix found runs at 0.727 before and after the change.
+     - map rate sweep (five-word orders printed)

@@ -204,16 +204,17 @@ Pending write and stall
 
 Each macro is single-ported, so a read by M1 and a write by M4 to the same macro in one cycle conflict. The read
 wins, and the write moves into one of two pending-write registers, which M1 searches like pipeline stages. Every
-macro has its own address, so M4 and the pending registers can write different macros in the same cycle. A pending
-word is written in the first cycle in which M4 does not write its macro and M1 does not read it. When both registers
-hold words of one macro, the first one is written first. A pending write is cancelled when a newer value of its word
+macro has its own address, so M4 and a pending register can write different macros in the same cycle. A pending
+word is written in the first cycle in which M4 does not write its macro, M1 does not read it and the other register
+does not hold its SRAM column. Each column takes at most one pending write a cycle, and the first register goes first.
+A pending write is cancelled when a newer value of its word
 reaches M4, so an old value cannot overwrite a newer one. A map clear invalidates the queue, M1 to M4, the run
 register and both pending writes together. A snapshot read enters the queue as an update that adds nothing, so it
 takes part in the search, conflict and stall rules like any update.
 
 A register is free when it is empty, or when it is sure to be written in this cycle whatever M1 decides: its macro
-is neither M4's nor that of M1's word, and it is not the second register behind a word of the same macro in the
-first. On a conflict M4's word goes to the first free register. M1 stalls for one cycle only when neither is free,
+is neither M4's nor that of M1's word, and it is not the second register while the first may be written in the same
+column. On a conflict M4's word goes to the first free register. M1 stalls for one cycle only when neither is free,
 which frees the port for M4's write. Both terms of the free rule come from registers, so the pending registers take
 M4's word and data in every cycle in which they are free, and only their valid flags wait for M1's compare. The
 256-bit load enables therefore stay off the compare path.
@@ -225,17 +226,20 @@ Macro 3 sees one access per cycle and M1 never stalls. In the order ``a b x y c 
 one zone pair) M1 reads macro 3 in two cycles in a row while M4 brings two writes of it, and the second register
 holds the second write until the port is free.
 
-Each macro takes its write data and write address from registered state alone: M4's word when M4 holds a word of
-that macro, otherwise the first pending register that holds a word of it, and zero data during a clear. This is right
-whenever the macro is written, because a pending write never takes a macro that M4 holds a word of. A one-hot
-register of M4's macro (``m4_target``) makes these selects, so they need no decode. The pending words' macros are
-decoded from the pending registers. M1's compare reaches only the read selects and through them the enables and addresses (64
-address and 16 enable pins), and not the 2,048 data pins. The cost is a 256-bit AND-OR and an 8-bit address mux
-beside each macro. The east channel's SRAMs (4 to 7) take the pending data from a copy of each pending register that
-loads only their words, so that only M4's data crosses the SRAM columns, as the one shared bus did before. With both
-buses crossing, global routing overflowed on M6 over SRAMs 2 and 3 (2,058 of 2,810 overflowing edges after five
-rip-up passes, run T12). One shared data bus chosen through M1's compare, as first built, missed setup by 21.9 ps
-at SS (run T10, design reviews DR-23 and DR-24).
+Each macro takes its write data and write address from registered state alone: M4's word when M4 holds a word of that
+macro, otherwise its column's pending bus, and zero data during a clear. The bus carries the first register when it
+may be written in that column and the second otherwise. This is right whenever the macro is written, because a pending
+write never takes a macro that M4 holds a word of, and the second register is written only in a column that the first
+leaves free. A one-hot register of M4's macro (``m4_target``) makes these selects, so they need no decode. The pending
+words' macros are decoded from the pending registers. M1's compare reaches only the read selects and through them the
+enables and addresses (64 address and 16 enable pins), and not the 2,048 data pins. The cost is a two-term 256-bit
+AND-OR and an 8-bit address mux beside each macro, and a 256-bit mux for each column. With both registers at every
+macro, each data bit needed a three-term gate, which synthesis built from five or six cells (about 6,000 cells more in
+all). The east channel's SRAMs (4 to 7) take the pending data from a copy of each pending register that loads only
+their words, so that only M4's data crosses the SRAM columns, as the one shared bus did before. With both buses
+crossing, global routing overflowed on M6 over SRAMs 2 and 3 (2,058 of 2,810 overflowing edges after five rip-up
+passes, run T12). One shared data bus chosen through M1's compare, as first built, missed setup by 21.9 ps at SS (run
+T10, design reviews DR-23 and DR-24).
 
 Sector interleave
 ~~~~~~~~~~~~~~~~~

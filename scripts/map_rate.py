@@ -3,10 +3,11 @@
 
 Every order of up to four different words of one macro must run at one update per core cycle with
 every word's sums right: orders of up to eight updates back to back, orders of up to five updates
-with up to two words of other macros after each, and random mixes of two or three macros with up to
-four words each. Random updates with idle cycles check the stored sums. Orders of five words are
-printed for the record, since the specification lets them run slower. Exits 1 on any miss, and on
-any run whose result line is missing.
+with up to two words of other macros after each, random mixes of two or three macros with up to four
+words each, and mixes of two to four macros of one SRAM column, whose pending writes share a bus.
+Random updates with idle cycles check the stored sums. Orders of five words are printed for the
+record, since the specification lets them run slower. Exits 1 on any miss, and on any run whose
+result line is missing.
 """
 import argparse
 import itertools
@@ -122,12 +123,27 @@ def main():
         words = [(m, 20 * w + m, w % 2) for m in macros for w in range(4)]
         mixes.append([rng.choice(words) for _ in range(rng.randint(2, 12))])
 
+    # Mixes within one SRAM column, whose pending writes share one write-data bus, and two
+    # orders that hold the second pending register behind the first
+    column_mixes = []
+    for _ in range(1000):
+        column = rng.randint(0, 1)
+        macros = rng.sample(range(4 * column, 4 * column + 4), rng.randint(2, 4))
+        words = [(m, 20 * w + m, w % 2) for m in macros for w in range(4)]
+        column_mixes.append([rng.choice(words) for _ in range(rng.randint(4, 16))])
+    for first, second, other in ((3, 2, 6), (7, 6, 2), (0, 1, 5)):
+        a, b, c, d = [(first, 20 * w + first, w % 2) for w in range(4)]
+        p, q, r, s = [(second, 20 * w + second, w % 2) for w in range(4)]
+        column_mixes += [[a, b, p, (other, 200 + other, 0), c, d, q, r], [a, b, p, q, c, d, r, s]]
+
     # Each group: its title, and for each pattern its cells and its name
     groups = [(f"{len(items)} orders of up to four words, {title}",
                [(with_others(*item), f"{name(item[0], item[1])} [{item[2]}]") for item in items])
               for title, items in groups]
     groups.append((f"{len(mixes)} random mixes of 2 or 3 macros with up to four words each",
                    [(cells * 3, str(cells)) for cells in mixes]))
+    groups.append((f"{len(column_mixes)} mixes of 2 to 4 macros of one SRAM column with up to four words each",
+                   [(cells * 3, str(cells)) for cells in column_mixes]))
     with ThreadPoolExecutor(args.jobs) as pool:
         for title, patterns in groups:
             results = list(pool.map(lambda pattern: run(bench, pattern[0]), patterns))
