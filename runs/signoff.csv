@@ -17,16 +17,16 @@ olearia_hbe,bench_lane_words_per_rx_cycle,1
 olearia_hbe,bench_set_latency_ns,13.87
 olearia_hbe,bench_workload_end_ns,4759.1
 olearia_hbe,bench_workload_start_ns,632.5
-olearia_hbe,cell_area_um2,9041.23
+olearia_hbe,cell_area_um2,8544.11
 olearia_hbe,core_area_um2,124721
 olearia_hbe,die_area_um2,126251
 olearia_hbe,excepted_endpoints,2804
 olearia_hbe,exceptions,14
-olearia_hbe,hold_slack_ns,0.005191
+olearia_hbe,hold_slack_ns,0.005659
 olearia_hbe,max_delays_ns,16.5434
 olearia_hbe,period_ns,0.9434
-olearia_hbe,power_mw,159.673
-olearia_hbe,setup_slack_ns,0.006537
-olearia_hbe,synth_cells,58595
-olearia_hbe,timed_endpoints,39004
-olearia_hbe,wire_length_um,816675
+olearia_hbe,power_mw,158.764
+olearia_hbe,setup_slack_ns,0.006071
+olearia_hbe,synth_cells,53541
+olearia_hbe,timed_endpoints,38940
+olearia_hbe,wire_length_um,731461
