@@ -58,4 +58,4 @@ Next
 The map's area has to come back under the size limit with the full rate kept. Candidates that the rate sweep
 (``make map-rate``) can judge before any layout: one pending source per SRAM column instead of per macro (a second
 drain to one column waits a cycle), and the second register without an east copy. The slew pins need the ECO
-stage's slew repair to reach them or a buffer on the load enables. Neither was tried in this session.
+stage's slew repair to reach them or a buffer on the load enables. Neither was tried in R13.

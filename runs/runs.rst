@@ -86,8 +86,8 @@ P8     hbe_chan     sign-off failed on   +36.1 ps      0             +1.8 ps    
 P9     hbe_chan     signed off (release  +39.5 ps      0             +2.4 ps      0         0        3,598 um2
                     1.2; rx window       (sign-off)                   (shift)
                     missed)
-P10    hbe_chan     signed off (release  +40.7 ps      0             +7.9 ps      0         0        3,591 um2
-                    1.3; branch leaves   (sign-off)                   (sign-off)
+P10    hbe_chan     signed off (R13,     +40.7 ps      0             +7.9 ps      0         0        3,591 um2
+                    R14; branch leaves   (sign-off)                   (sign-off)
                     by side)
 T24    olearia_hbe  global route on P6    -8.7 ps       -19.5 ps      +14.0 ps     0         -        8,035 um2
                     (stopped)
@@ -99,6 +99,10 @@ R13    both levels  partition signed     +6.5 ps       0             +5.2 ps    
                     off, top failed      (sign-off)                   (sign-off)
                     size and slew
                     (a1a48e3, 271 min)
+R14    both levels  release 1.3: signed  +6.1 ps       0             +5.7 ps      0         0        8,544 um2
+                    off, both levels     (sign-off)                   (sign-off)
+                    (b988ee7, top from
+                    synthesis, 239 min)
 =====  ===========  ===================  ============  ============  ===========  ========  =======  ==========
 
 Records: ``2026-12-25_rank_depth.rst`` (P0, P1), ``2026-12-25_partition_route.rst`` (P2, P3),
@@ -121,11 +125,13 @@ worst paths and the partition's clock report in ``release_1_2/``, sign-off logs 
 ``flat/R12_report.txt``, capture report in ``capture/R12_capture_report.txt``),
 ``2026-12-28_run_R13.rst`` (R13: summary, worst paths and the partition's clock report in ``R13/``,
 sign-off logs in ``signoff/``, flat report in ``flat/R13_report.txt``, capture report in
-``capture/R13_capture_report.txt``).
+``capture/R13_capture_report.txt``), ``2026-12-28_release_1_3.rst`` (R14, release 1.3: summary, worst paths and the
+partition's clock report in ``release_1_3/``, sign-off logs in ``signoff/``, flat report in ``flat/R14_report.txt``,
+capture report in ``capture/R14_capture_report.txt``).
 Pictures: ``img/hbe_chan_placed.png`` (P1), ``img/hbe_chan_final.png`` (P5), ``img/olearia_hbe_placed.png`` (T3),
 ``img/olearia_hbe_final.png`` (T4), ``img/olearia_hbe_final_T8.png`` (T8), ``img/olearia_hbe_final_T10.png`` (T10),
 ``img/olearia_hbe_final_T15.png`` (T15), ``img/olearia_hbe_final_R11.png`` (R11), ``img/olearia_hbe_final_R12.png``
-(R12), ``img/olearia_hbe_final_R13.png`` (R13).
+(R12), ``img/olearia_hbe_final_R13.png`` (R13), ``img/olearia_hbe_final_R14.png`` (R14).
 
 Full ``signoff run`` results: P3 failed slack, clocks and electrical; P4 failed slack (shift-mode hold, -6.1 ps);
 P5 passed (``signoff/hbe_chan_P5.txt``).

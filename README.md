@@ -7,66 +7,54 @@ samples and run every pixel through a 20-entry sliding rank filter. The top leve
 channels by sample tag, drives the 4x56-bit baseline stream to the defect classifier and accumulates a polar haze map
 of 4,096 cells in eight 256x256 SRAMs, read over AHB-Lite.
 
-![Top level routed](runs/img/olearia_hbe_final_R13.png)
+![Top level routed](runs/img/olearia_hbe_final_R14.png)
 
-*Top level routed (run R13, main at commit a1a48e3): the four partitions on the west edge, the SRAM array under
-the notch with the map logic in its pin channels, and the M5 to M7 wiring over the SRAMs.*
+*Top level routed (run R14, release 1.3): the four partitions on the west edge, the SRAM array under the notch with
+the map logic in its pin channels, and the M5 to M7 wiring over the SRAMs.*
 
-**Main is not signed off; release 1.2 is the last signed-off release.** Main carries two changes since release 1.2:
-the map's second pending-write register, so that every order of up to four words of one macro runs at one update
-per core cycle (*RTL freeze*), and the partition's rx_clk leaves grouped by side, which bring every rx_clk register
-of every lane back into the window. Run R13 is `make signoff` on them, in a clone at commit a1a48e3 (271 minutes,
-with the partition's stages found built by run P10 from the same files and settings). The partition `hbe_chan`
-ends `SIGNOFF PASS` (28 checks, setup +40.7 ps, hold +7.9 ps), and so do its clock report, the per-lane capture
-report and the rx_clk window in flat timing (172.0 to 212.9 ps at SS, 124.1 to 160.5 ps at FF from the block pin).
-The top `olearia_hbe` ends `SIGNOFF FAIL` on two checks:
-
-- size: 50,191 cells against at most 48,000 (buffers and ties aside), because the second register and its muxes
-  took the map from 3,393 to 4,153 um2 in synthesis;
-- electrical: 20 pins at SS and 22 at FF over the 0.32 ns slew limit inside the map (worst 0.341 ns at SS).
-
-Its slack passes (setup +6.5 ps at SS, hold +5.2 ps at FF), and flat timing misses only core_clk skew (121.9 ps at
-SS against 100 ps). All three stand in `signoff/pending` (record *Run R13*). `runs/signoff.csv` holds R13's
-figures.
-
-Release 1.2 is run R12, `make signoff` at commit 53e3b92 (208 minutes, with the partition of run P9 already
-built): both levels `SIGNOFF PASS` (top 29 checks, setup +21.0 ps at SS, hold +4.9 ps at FF). Its hand-off views
-are the ones to integrate. It misses flat core_clk skew (115.4 ps at SS) and the rx_clk window on one group of FIFO
-registers per lane (220.9 ps at SS, 116.7 ps at FF), and its map runs some orders of four words of one macro below
-one update per cycle. Its records are in `runs/release_1_2/`, and release 1.1's (run R11) in `runs/release_1_1/`.
+**Release 1.3 is signed off at both levels.** It is run R14, `make signoff` on the files of commit b988ee7 (239
+minutes, record *Release 1.3*). The partition `hbe_chan` ends `SIGNOFF PASS` (28 checks) and the top `olearia_hbe`
+ends `SIGNOFF PASS` (29 checks), and its hand-off views are the ones to integrate. Against release 1.2 it carries the
+map's two pending-write registers with one write bus per SRAM column, so that every order of up to four words of one
+macro runs at one update per core cycle, and the partition's rx_clk leaves grouped by side, which put every rx_clk
+register of every lane inside the window. The per-lane capture report, the
+partition's clock report, scan shift, the four-state reset runs, the SLVT share and the channel widths pass. Flat
+timing misses one target, the core_clk skew, at 102.0 ps at SS against 100 ps, which stands in `signoff/pending`.
+`runs/signoff.csv` holds R14's figures. The records of release 1.2 (run R12) are in `runs/release_1_2/` and those of
+release 1.1 (run R11) in `runs/release_1_1/`.
 
 ## Targets and results
 
-Every figure in this table comes from run R12 (release 1.2), except the starting utilization of the top and the
-latency by construction, which that run does not measure. Run R13's differences are given above and in its record.
+Every figure in this table comes from run R14 (release 1.3), except the starting utilization of the top and the
+latency by construction, which that run does not measure. The partition's stages of R14 are those of run P10.
 
-| target (statement of work) | limit | measured in R12 |
+| target (statement of work) | limit | measured in R14 |
 |---|---|---|
 | throughput per lane | 1 word per rx_clk cycle | 1.0 in both benches' workload runs (sign-off bench check, both levels) |
 | outline | 6,474 um2 partition, 126,252 um2 top (fixed at the RTL freeze) | 6,473.8 um2 (80.46 by 80.46 um) and 126,251 um2 (354.24 by 356.40 um box of the L), from sign-off and the hand-off's outline |
-| partition cells | about 24,000 | 24,685 synthesized, 27,603 routed with clock tree, hold and port buffers |
-| top-level cells | about 16,000 planned | 50,508 synthesized, 59,642 routed (8,043.7 um2 of cells) |
-| partition sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks: setup +39.5 ps, hold +2.4 ps, DRC, LVS, IR drop 0.79% VDD and 0.81% VSS, power 15.3 mW |
-| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks, among them slack, electrical, DRC, LVS, clocks, sdc, crossings, equivalence, gate simulation, coverage, mutants, grid, IR drop, routing; power 157.8 mW (estimate) |
-| top setup and hold, func, routed and extracted | met | setup +21.0 ps SS, +287.1 ps FF; hold +25.6 ps SS, +4.9 ps FF (`runs/release_1_2/olearia_hbe_worst_paths.txt`) |
-| top hold, shift, sign-off | met | +18.6 ps SS, +4.9 ps FF |
-| slew, capacitance, fanout | kit and SDC limits | worst slew 0.255 ns at SS and 0.272 ns at FF against 0.32 ns; electrical check PASS |
+| partition cells | about 24,000 | 24,685 synthesized, 27,509 routed with clock tree, hold and port buffers |
+| top-level cells | about 16,000 planned | 53,541 synthesized (46,204 without buffers and ties, against sign-off's 48,000), 63,187 routed (8,544.1 um2 of cells) |
+| partition sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 checks: setup +40.7 ps, hold +7.9 ps, DRC, LVS, IR drop 0.79% VDD and 0.81% VSS, power 15.2 mW |
+| top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 29 checks, among them size, slack, electrical, DRC, LVS, clocks, sdc, crossings, equivalence, gate simulation, coverage, mutants, grid, IR drop, routing; power 158.8 mW (estimate) |
+| top setup and hold, func, routed and extracted | met | setup +6.1 ps SS, +260.7 ps FF; hold +22.2 ps SS, +5.7 ps FF (`runs/release_1_3/olearia_hbe_worst_paths.txt`) |
+| top hold, shift, sign-off | met | +19.8 ps SS, +5.7 ps FF |
+| slew, capacitance, fanout | kit and SDC limits | worst slew 0.260 ns at SS and 0.269 ns at FF against 0.32 ns; electrical check PASS |
 | top routing | no overflow, no violation | 0 overflow; 0 detailed-routing violations after routing, the func ECO and the shift ECO |
 | starting utilization | 54% partition, 52% top | 54.1% partition (floorplan check); top 51.9% of the L at the freeze (run T3), not measured again |
 | channels between partitions | at most 12 um | 8.10 um (PASS) |
-| SLVT share | at most 35% | 15.73% partition, 4.55% top (routed; PASS) |
+| SLVT share | at most 35% | 15.78% partition, 4.26% top (routed; PASS) |
 | latency, FIFO read to pins | 14 cycles beyond guard and slowest lane | 10 cycles by construction; 13.87 ns from the rx pins to `bl_valid` in the top bench |
-| core_clk insertion, skew (flat) | 600 ps, 100 ps | registers from 388.5 to 503.9 ps at SS: insertion met, **skew 115.4 ps at SS missed** (75.7 ps at FF, registers from 240.4 to 316.2 ps) |
-| rx_clk insertion from the block pin (flat) | 120 to 220 ps | **missed** on one group of FIFO registers per lane: 168.3 to 220.9 ps at SS, 116.7 to 167.6 ps at FF; capture flops inside |
-| capture spread per lane (flat, `make capture-report`) | at most 50 ps | 28.3 to 28.7 ps at SS, 14.6 to 14.8 ps at FF in every lane; capture slack at least 645.0 ps setup and 453.9 ps hold; the report fails on the rx_clk window above (`runs/capture/R12_capture_report.txt`) |
-| flat timing, func and shift | met | func setup +21.0 ps SS, hold +4.9 ps FF; shift hold +25.6 ps SS, +4.9 ps FF; FAIL on the skew and the rx_clk window above (`runs/flat/R12_report.txt`) |
-| scan shift, all 24 chains, routed netlists | every chain shifts | PASS (1,193 cycles, 0 mismatches) |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | top: VDD 0.91% (6.4 mV), VSS 1.56% (10.9 mV), fed at its bump sites on M9 |
+| core_clk insertion, skew (flat) | 600 ps, 100 ps | registers from 388.6 to 490.6 ps at SS: insertion met, **skew 102.0 ps at SS missed** (82.9 ps at FF, registers from 235.7 to 318.6 ps) |
+| rx_clk insertion from the block pin (flat) | 120 to 220 ps | met in every lane: 172.0 to 212.9 ps at SS, 124.1 to 160.5 ps at FF |
+| capture spread per lane (flat, `make capture-report`) | at most 50 ps | 28.6 to 29.2 ps at SS, 12.9 to 13.2 ps at FF; capture slack at least 645.8 ps setup and 451.7 ps hold; PASS in every lane (`runs/capture/R14_capture_report.txt`) |
+| flat timing, func and shift | met | func setup +6.1 ps SS, hold +5.7 ps FF; shift hold +24.5 ps SS, +5.0 ps FF; FAIL on the skew above (`runs/flat/R14_report.txt`) |
+| scan shift, all 24 chains, routed netlists | every chain shifts | PASS (1,238 cycles, 0 mismatches) |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | top: VDD 0.91% (6.4 mV), VSS 1.57% (11.0 mV), fed at its bump sites on M9 |
 | hand-off views, read back (`make handoff`) | every view reads back | PASS: LEF of the L, Liberty SS/TT/FF, stand-alone SDC per mode and level, GDS against the outline, scan description |
 | four-state reset run | no control output unknown after reset | PASS at both levels |
 
 The runs are described in [runs/](runs/runs.rst). Flat figures come from `scripts/flat_timing.tcl` (both netlists, the
-partition's extracted parasitics on each copy and the top's, in sta), on run R12 (`runs/flat/R12_report.txt`). Timing
+partition's extracted parasitics on each copy and the top's, in sta), on run R14 (`runs/flat/R14_report.txt`). Timing
 and power figures that involve the map SRAMs or the FIFO register file rest on the kit's typical-only abstract models,
 and are estimates.
 
@@ -78,32 +66,23 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model tests, both testbenches with their coverage and mutants under `signoff`, the four-state reset
 simulation, the partition's flow through global placement with the floorplan check and an early sign-off, and the
-top's early sign-off on its synthesized netlist. It took 17 minutes (1,008 s) on this 15-core machine in a clean
-clone with an empty HOME, at commit 8dd274a, 951 s at commit c8998a6, 1,039 s at commit 03f4df1, 1,130 s at
-commit 197443d, 1,129 s at commit f0c8a2f, 1,011 s at commit 3165b97, 777 s at commit 1c5b00e (the release 1.1 records), 656 s at commit a1e914d and 873 s at
-commit 0451aea (the release 1.2 RTL and partition, with the release run on the machine) and 845 s at commit
-b3cb19a (the release 1.2 records), and 1,044 s at commit c32d4c8 (the map's two pending registers and `make
-map-rate`, with run R13 on the machine).
+top's early sign-off on its synthesized netlist. In a clean clone with an empty HOME on this 15-core machine it
+took 1,085 s at commit 7c449cd.
 
 `make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run --record` on the
-partition and on the top, and runs the hand-off and the project's own checks (partition clock report, flat
-timing through the hierarchy, the per-lane capture report, scan shift through all 24 chains, four-state reset run,
-SLVT share, channel widths, floorplan check). Since release 1.0 the independent steps run side by side, each on a
-fixed thread count, so that at most 14 of the 15 cores are busy: the partition's build (8 threads in its back end),
-the top's synthesis (4) and the four-state runs start together; the partition's sign-off (`-j 6`) runs beside the
-top's back end (8); the top's sign-off (`-j 8`) runs beside the hand-off and the other checks, which follow one
-another on 4 threads or fewer. Every step runs even when one fails, `build/signoff/steps/` keeps each step's log
-and exit status, and `build/signoff/summary.txt` lists each result in a fixed order with the wall time. A stand-in
-run (every command replaced by a short script, one of them failing and one printing SIGNOFF OPEN) listed both as
-FAIL and exited non-zero.
+partition and on the top, and runs the hand-off and the project's own checks (partition clock report, flat timing
+through the hierarchy, the per-lane capture report, scan shift through all 24 chains, four-state reset run, SLVT
+share, channel widths, floorplan check). The independent steps run side by side, each on a fixed thread count, so
+that at most 14 of the 15 cores are busy: the partition's build (8 threads in its back end), the top's synthesis (4)
+and the four-state runs start together; the partition's sign-off (`-j 6`) runs beside the top's back end (8); the
+top's sign-off (`-j 8`) runs beside the hand-off and the other checks, which follow one another on 4 threads or
+fewer. Every step runs even when one fails, `build/signoff/steps/` keeps each step's log and exit status, and
+`build/signoff/summary.txt` lists each result in a fixed order with the wall time. A stand-in run (every command
+replaced by a short script, one of them failing and one printing SIGNOFF OPEN) listed both as FAIL and exited
+non-zero.
 
-The release 1.1 run (R11) took 234 minutes with the steps side by side, against about 5 h 10 min for T10 one step
-after another. Its step times: the partition 39 minutes from synthesis to its views and its sign-off 9 minutes
-(beside the top's back end); the top's synthesis 1.4 minutes (beside the partition), its back end 137 minutes from
-floorplan to GDS (16 to placement, 40 from the tree stage to global route, 30 in detailed routing, 46 in the two ECO
-stages, 4 for fill and GDS), its sign-off 59 minutes, and the hand-off and the checks after it 48 minutes, beside
-that sign-off. The release 1.2 run (R12) found the partition built and ran the top from global placement: its
-back end took 123 minutes and its sign-off 85.7 minutes (record *Release 1.2*).
+Run R14 (release 1.3) took 239 minutes: the partition's stages were found built, the top's back end took 162
+minutes from synthesis to GDS and its sign-off 76 minutes (record *Release 1.3*).
 
 `make handoff` collects the hand-off views in
 `build/handoff/` and reads each one back: GDS, LEF of the L, Liberty for SS, TT and FF, netlists, SPEF, a stand-alone
@@ -175,16 +154,23 @@ load M4's word and data from registered state, and only their valid flags depend
 |---|---|---|
 | orders such as `a b a c d b d`, `a b x y c d` and `x a b d c` of four words of one macro ran at 0.7 to 0.92 updates per cycle and lost sets in bursts after a core_clk stop | two pending-write registers | `olearia_hbe_tb` `merge` (nine orders in bursts after a 55 rx-cycle core_clk stop; release 1.2 loses 19 to 54 sets per block), `make map-rate` |
 
+A fourth change came after run R13 (commit `ab0a69e`), for the top's size check (50,191 cells against 48,000 in R13):
+each SRAM column takes its pending write data from one bus muxed from the two registers, so at most one pending write
+drains into a column a cycle, and a word that stays pending reaches M2 through the forward register. Synthesis gives
+46,204 cells. Design reviews DR-33 to DR-35 cover it, and the rate sweep, the top bench's `merge` run, the mutants
+and the map proof pass on it.
+
 `make map-rate` (in `make ci`) runs the map alone under Verilator: every order of up to four words of one macro of
-up to eight updates, every order of up to five with up to two words of other macros after each, and 1,000 random
-mixes of two or three macros must run at one update per cycle with the right sums. It fails on the release 1.2
-map.
+up to eight updates, every order of up to five with up to two words of other macros after each, 1,000 random mixes
+of two or three macros and 1,006 mixes of two to four macros of one SRAM column must run at one update per cycle
+with the right sums. It fails on the release 1.2 map, and the column group fails on two faulty column buses (the bus
+select on the first register's valid flag, and the second register written with the first one's data).
 
 ## Open items
 
-- Top level timing and slew in release 1.2 (R12): func setup +21.0 ps at SS, hold +4.9 ps at FF, shift hold +18.6 ps
-  at SS, worst slew 0.255 ns at SS and 0.272 ns at FF. The margins are thin: the detailed router's result was -15.3 ps at SS and
-  -9.1 ps of hold at FF, which the func ECO repaired.
+- Top level margins in release 1.3 (R14) are thin: func setup +6.1 ps at SS and hold +5.7 ps at FF. The detailed
+  router's result was -28.8 ps of setup at SS and -12.3 ps of hold at FF, which the func ECO repaired. The worst
+  setup path runs from `u_map/m4_word[10]` into the load of the map's first pending register.
 - The global-route estimate is optimistic by 25.8 ps in WNS on T15 with the layer RC fitted to T10 (16.7 ps with
   the kit's RC), and single paths scatter from -25 to +56 ps. The fit does not carry over from one design to
   another, so global-route margins are judged with that error in mind.
@@ -193,20 +179,12 @@ map.
   applied. What limits the loop now is clock skew within the datapath column. The trial patches in `runs/patches/`
   are outside the build and CI: T18, T19 and T23 (flow) apply at commit 0451aea, T17 (RTL) at commit 1a8926a,
   before the map's write change.
-- Flat core_clk skew: 121.9 ps at SS on main (R13) and 115.4 ps in release 1.2 (R12) against the 100 ps limit
-  (77.5 and 75.7 ps at FF), R13's registers from 389.7 to 511.6 ps (release 1.1: 127.7 ps, up to the east pin channel's pending copy at 520.6 ps; T10: 82.7 ps,
-  before that copy existed). It stays in `signoff/pending`. In R11 the east channel's registers were clocked
-  through a level-6 driver in the west channel and a channel buffer 75 um east of it, one level and a crossing
-  behind the west channel's registers. Three different attempts at that branch missed: T18 (late leaves onto the
-  level above) and T19, routed as T21 (late leaves onto drivers of their own), made the latest register later
-  (535.4 ps routed); T23 (no channel buffer at a channel's edge, and the crossing buffers one level up) loaded one
-  level-4 driver with three crossing wires, whose stage extracted at 109 ps, and the skew came to 136.6 ps (run
-  record *Flat skew, channel clock buffers*). Not tried yet: a dedicated driver for each crossing wire, and the
-  partitions' pins later by a trunk delay.
-- Top size and slew on main (run R13): 50,191 cells against sign-off's 48,000, and 20 pins at SS over the 0.32 ns
-  slew limit inside the map. The map's area has to come down with its rate kept. Not tried yet: one pending
-  source per SRAM column instead of per macro, and the second register without an east copy, both to be judged
-  first by `make map-rate`.
+- Flat core_clk skew: 102.0 ps at SS in release 1.3 (R14) against the 100 ps limit (82.9 ps at FF), with the
+  registers from 388.6 to 490.6 ps after the pin. It stays in `signoff/pending`. Three attempts at the east pin
+  channel's branch missed before (run record *Flat skew, channel clock buffers*: T18, T19 routed as T21, and T23, at
+  up to 136.6 ps). R14's tree stage moves a driver whose loads all stand in one channel into it instead of adding a
+  buffer after it, which took the latest register from 511.6 ps (R13) to 490.6 ps. Not tried yet: a dedicated driver
+  for each crossing wire, and the partitions' pins later by a trunk delay.
 - The ECO stage routes its new buffers' nets with the incremental router, whose layer assignment is not
   resistance-aware. Its first version routed every net on a changed cell again and made setup worse (T8 copy: -53.9
   to -106.7 ps; T10: -58.0 to -71.3 ps).
@@ -214,16 +192,20 @@ map.
   usage of 65535, in the first timing move). It repairs on the routes as they stand and routes again.
 - The top's cell count is 3.5 times the plan's estimate, so the statement's total of about 112,000 cells placed is
   exceeded (about 165,000 with the partitions' clock trees and hold buffers). The plan records the corrected figure.
-- Four mutants survive signoff's mutation check in release 1.1; in release 1.2 the top's check lists two of them
-  and the partition's two (`guard_update` and `filter_reset_n`). All four (`guard_update`, `gate_reset_n` and `filter_reset_n`
+- Four mutants survive signoff's mutation check: in release 1.3 the top's check lists two of them (`capture_enable`
+  and `gate_reset_n`) and the partition's two (`guard_update` and `filter_reset_n`). All four (`guard_update`, `gate_reset_n` and `filter_reset_n`
   stuck at 1, and `capture_enable` stuck at 1 in `rx_valid & capture_enable`) are proved equivalent at the ports by
   k-induction in `tb/proofs/`, under the harnesses' stated constraints (run record *Mutant proofs*). Signoff does not
   read these proofs, so its mutation figures still list them as survivors.
-- The map pipeline is proved equivalent by 2-induction on Yices (about 7 to 9 minutes) to its version before the
-  M1 source decision given the current write rule and both pending registers, with the reference's own port and
-  ordering assertions. On z3 the proof was still undecided after two hours, and a run on a mutant with the free
-  rule's M1 term removed ended undecided rather than failing, so the harness has not been seen to fail on a bad
-  input since that change. `make map-rate` fails on that mutant.
+- The map pipeline is proved equivalent by 2-induction on Yices (640 s) to its version before the M1 source
+  decision given the current write rule (both pending registers, one pending write per column), with the
+  reference's own port and ordering assertions. On a fault copy (the column test on word[9]) the proof ends
+  undecided, which `run_proofs.sh` counts as a failure, and the bounded task `deep` of `tb/proofs/map.sby` finds the
+  counterexample (88 s). The proof is not run in CI.
+- Under the column write bus, some mixes with five or more words of one macro run slower than before (one mix of
+  600 sets went from 1.000 to 0.952 updates per cycle, design review DR-35). The interface specification allows it.
+- The ECO's last pass (FF, shift) splits and routes nets that the SS pass before it has already checked, so slew at
+  SS after the last pass rests on sign-off's electrical check alone (it passes in R14).
 - The top's stitch writes no chain list, so the hand-off's scan description traces the top's 8 chains from the
   netlist and compares only the partition's with a list.
 - The merged GDS carries the KLayout placement-blockage marker (31/0) over the notch and the partitions' FIFO halos;
