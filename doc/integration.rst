@@ -8,29 +8,24 @@ south edge. Inside, four copies of the hardened channel partition ``hbe_chan`` a
 SRAMs fill the foot under the notch. Behaviour at the ports and the register map are given in the *Olearia-HBE interface
 specification*, and the structure in the *Olearia-HBE design plan*.
 
-These notes describe release 1.2, the last release with both levels signed off, and its hand-off views are the
-ones to integrate. The current design adds a second pending-write register to the map and regroups the partition's
-rx_clk leaves. Its run R13 signs off the partition and meets the rx_clk window from the block pin in every lane
-(172.0 to 212.9 ps at SS, 124.1 to 160.5 ps at FF), but the top fails sign-off on its cell count and on slew inside
-the map, so no views of it are released (run record *Run R13*).
+These notes describe release 1.3, and its hand-off views are the ones to integrate. Against release 1.2 the map
+has two pending-write registers, so every order of up to four words of one macro runs at one update per core cycle,
+and the partition's rx_clk leaves are grouped by side, which brings every rx_clk register of every lane inside the
+window from the block pin.
 
-Every figure here names the run that produced it. Release 1.2 is run R12, one ``make signoff`` at commit 53e3b92. It
-took the partition's layout from run P9 and the top's synthesis and floorplan from the build folder as they stood, built
-the top from placement to GDS, ran sign-off on both levels, and then ran the hand-off and the project's own checks
+Every figure here names the run that produced it. Release 1.3 is run R14, one ``make signoff`` on the design and flow
+of commit b988ee7. The partition's stages were found up to date from run P10 and reused, and the top was built from
+synthesis to GDS. Both levels were then signed off, and the hand-off and the project's own checks ran on the result
 (partition clock report and floorplan check, flat timing, capture report, scan shift, four-state reset runs, SLVT share
-and channel widths). Release 1.2 carries the fixes for six faults of release 1.1 against the interface specification, in
-the partition's defect gate and rank filters, the top's map write path and the status return of the configuration
-crossing. The kit's SRAM and register-file models have a typical view only, so every figure that rests on them (power,
-IR drop, and timing through the map SRAMs) is an estimate and is marked as one.
+and channel widths). The kit's SRAM and register-file models have a typical view only, so every figure that rests on
+them (power, IR drop, and timing through the map SRAMs) is an estimate and is marked as one.
 
-The partition is signed off in run R12, with ``SIGNOFF PASS`` on 28 checks (``runs/signoff/hbe_chan_R12.txt``). The
-top level is signed off in the same run, with ``SIGNOFF PASS`` on 29 checks (``runs/signoff/olearia_hbe_R12.txt``).
+The partition is signed off in run R14, with ``SIGNOFF PASS`` on 28 checks (``runs/signoff/hbe_chan_R14.txt``). The
+top level is signed off in the same run, with ``SIGNOFF PASS`` on 29 checks (``runs/signoff/olearia_hbe_R14.txt``).
+All four lanes meet the capture limits (``runs/capture/R14_capture_report.txt``).
 
-Of the project's own checks, flat timing fails on two limits, the core_clk skew through the hierarchy (115.4 ps at SS
-against 100 ps) and the rx_clk insertion of some FIFO registers in every lane (220.9 ps at SS against 220 ps, 116.7 ps
-at FF against 120 ps). The partition's clock report misses its share of the rx_clk window on the same registers. The
-block therefore does not yet meet the acceptance of the statement of work. These misses are described under "Known
-misses" at the end.
+Of the project's own checks, only flat timing fails, on the core_clk skew through the hierarchy (102.0 ps at SS
+against 100 ps). This miss is described under "Known misses" at the end.
 
 Outline and layers
 ------------------
@@ -70,8 +65,8 @@ Pins
 
 The 683 signal pins sit on the west and south edges and on the two faces of the notch, as the floorplan stage places
 them (``flow/olearia_hbe/floorplan.tcl``). Each is 0.024 um wide and reaches 0.192 um into the block from its edge. The
-coordinates below are pin centres in um, read from the floorplan database of run T8. The floorplan stage is unchanged
-from run T8 to run R12, and the hand-off of run R12 read its LEF back against the routed database's 685 ports.
+coordinates below are pin centres in um, as the hand-off LEF of run R14 gives them. The hand-off read that LEF back
+against the routed database's 685 ports.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +211,7 @@ registers (the ``-reference_pin`` of the stand-alone SDC), and on the receive la
      - ``rx_clk[i]``
      - output 640 ps and 0
      - rx_clk[i] at the pin
-   * - ``scan_out[19]`` (the hclk chain in run R12)
+   * - ``scan_out[18]`` (the hclk chain in run R14)
      - ``hclk``
      - output 1,600 ps and 0
      - mean hclk arrival
@@ -249,39 +244,39 @@ the top level's own registers, midway between early and late (the stand-alone SD
 as ``-reference_pin``). The chip must therefore balance the ``core_clk`` pin as a sink whose insertion is that mean
 arrival. ``hclk`` is handled the same way, and its tree stays at the top level.
 
-Run R12's reports do not give the mean over the top level's own registers, for either clock. Its stand-alone SDC
+Run R14's reports do not give the mean over the top level's own registers, for either clock. Its stand-alone SDC
 (``build/handoff/olearia_hbe_func.sdc``, not committed) names the reference registers,
-``g_stream[1].u_first.out_baseline[37]`` on core_clk and ``u_config_cdc.status_data[4]`` on hclk, but no report of
-the run gives their arrival. The nearest figure for chip balancing is the flat mean over all core_clk registers of
-both levels in the table below, 409.1 ps at SS and 256.9 ps at FF (``runs/flat/R12_report.txt``). It includes the
-partitions' 12,524 registers, so it is not the reference of the port budgets. No R12 report gives an hclk mean.
+``u_align.g_lane[2].words[7][2]`` on core_clk and ``u_regs.zone[3][9]`` on hclk, but no report of the run gives
+their arrival. The nearest figure for chip balancing is the flat mean over all core_clk registers of both levels in
+the table below, 405.5 ps at SS and 254.7 ps at FF (``runs/flat/R14_report.txt``). It includes the partitions' 12,524
+registers, so it is not the reference of the port budgets. No R14 report gives an hclk mean.
 
-The flat figures below come from timing both levels' routed netlists of run R12 with their extracted parasitics
-(``scripts/flat_timing.tcl``, ``runs/flat/R12_report.txt``). They are rising-edge arrivals after the pin. The map SRAM
+The flat figures below come from timing both levels' routed netlists of run R14 with their extracted parasitics
+(``scripts/flat_timing.tcl``, ``runs/flat/R14_report.txt``). They are rising-edge arrivals after the pin. The map SRAM
 and FIFO register-file clock pins run ahead of the registers on purpose and are not counted.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Arrival after the pin, run R12
+   * - Arrival after the pin, run R14
      - SS
      - FF
-   * - ``core_clk``, all 19,622 registers of both levels, late, from min to max (mean)
-     - 388.5 to 503.9 ps (409.1)
-     - 240.4 to 316.2 ps (256.9)
+   * - ``core_clk``, all 20,138 registers of both levels, late, from min to max (mean)
+     - 388.6 to 490.6 ps (405.5)
+     - 235.7 to 318.6 ps (254.7)
    * - ``core_clk``, earliest register, early
-     - 329.9 ps
-     - 210.5 ps
+     - 331.3 ps
+     - 206.4 ps
    * - ``core_clk``, the 12 SRAM and register-file clock pins, not counted
-     - 318.3 to 472.8 ps
-     - 203.0 to 293.4 ps
+     - 319.3 to 459.4 ps
+     - 203.9 to 293.7 ps
 
 TT was not timed flat. The specification limits the core_clk insertion to 600 ps and its skew to 100 ps, measured
-flat over the hierarchy. In run R12 the latest register sees the edge 503.9 ps after the pin at SS, which meets the
-insertion limit, but the skew is 115.4 ps at SS (75.7 ps at FF) and misses its limit. The flat report gives the range
-only, not which registers are earliest and latest. The hclk tree holds nine delay buffers (run R12, tree stage), so
-that in shift its registers see ``test_clk`` close to the core_clk registers' mean.
+flat over the hierarchy. In run R14 the latest register sees the edge 490.6 ps after the pin at SS, 109.4 ps under the
+insertion limit, but the skew is 102.0 ps at SS and misses its limit by 2.0 ps. At FF it is 82.9 ps. The flat report
+gives the range only, not which registers are earliest and latest. The hclk tree holds nine delay buffers (run R14,
+tree stage), so that in shift its registers see ``test_clk`` close to the core_clk registers' mean.
 
 rx_clk at the pins
 ------------------
@@ -293,48 +288,45 @@ block's budget starts at its pins. Each ``rx_clk`` pin drives its partition's pi
 specification asks the block's own tree to reach every rx_clk register of the lane 120 to 220 ps after the pin, at SS
 and at FF.
 
-The per-lane figures below come from run R12. The SS column is the capture report's (``make capture-report``,
-``build/checks/capture_report_SS.txt``, not committed), which flat timing of the same run repeats, and the FF column is
-flat timing's (``runs/flat/R12_report.txt``). The data-to-clock spread is taken over each lane's 65 capture flops
-(``rx_data`` and ``rx_valid``), and the slack is timed against the window at the pins with the block's uncertainty and
-derates. The four lanes share one partition netlist and each top pin drives its partition's pin directly, so they differ
-by less than 1 ps.
+The per-lane figures below come from the capture report of run R14 (``make capture-report``,
+``runs/capture/R14_capture_report.txt``), which flat timing of the same run repeats (``runs/flat/R14_report.txt``).
+The data-to-clock spread is taken over each lane's 65 capture flops (``rx_data`` and ``rx_valid``), and the slack is
+timed against the window at the pins with the block's uncertainty and derates. The four lanes share one partition
+netlist and each top pin drives its partition's pin directly, so they differ by less than 1 ps.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Lanes 0 to 3
+   * - Lanes 0 to 3, run R14
      - Limit
      - SS
      - FF
    * - rx_clk insertion, pin to every rx_clk register (114 per lane)
      - 120 to 220 ps
-     - 168.3 to 220.9 ps (missed)
-     - 116.7 to 167.6 ps (missed)
+     - 172.0 to 212.9 ps
+     - 124.1 to 160.5 ps
    * - rx_clk insertion, pin to the FIFO write clock
      - 120 to 220 ps
-     - 182.4 to 211.2 ps
-     - 134.3 to 155.7 ps
+     - 173.6 to 200.1 ps
+     - 125.4 to 144.5 ps
    * - data-to-clock spread over the capture flops
      - at most 50 ps
-     - 28.3 to 28.7 ps
-     - 14.6 to 14.8 ps
+     - 28.6 to 29.2 ps
+     - 12.9 to 13.2 ps
    * - capture setup slack against the window
      - at least 0
-     - 645.0 to 645.2 ps
-     - 705.1 to 705.4 ps
+     - 645.8 to 645.9 ps
+     - 706.9 to 707.1 ps
    * - capture hold slack against the window
      - at least 0
-     - 469.6 to 469.9 ps
-     - 453.9 to 454.1 ps
+     - 468.0 to 468.3 ps
+     - 451.7 to 451.9 ps
 
-The capture flops and the FIFO write clock are inside the window in every lane. The insertion misses on two leaf groups
-of FIFO registers in each partition's rx_clk tree, the group with the write-flush synchronizer (latest at SS) and the
-group of drop counters beside the return driver (earliest at FF). The partition's own clock report of run R12
-(``runs/release_1_2/hbe_chan_clock_report.txt``) shows the same two leaves against the partition's share of the
-window, 120 to 214 ps from its pin: 219.3 ps at SS and 114.9 ps at FF. Its capture column stays at 175.8 to 212.7 ps
-at SS and 131.9 to 161.4 ps at FF.
+Every rx_clk register of every lane is inside the window, with 7.1 ps to spare under the ceiling at SS and 4.1 ps
+above the floor at FF. The partition's own clock report of run R14 (``runs/release_1_3/hbe_chan_clock_report.txt``)
+times the same registers against the partition's share of the window, 120 to 214 ps from its pin, and finds them at
+169.5 to 211.4 ps at SS and 122.2 to 159.7 ps at FF.
 
 Resets
 ------
@@ -385,14 +377,13 @@ Every chain stays on one clock tree, so no chain needs a lockup latch. The third
 comes out inverted at ``scan_out``, and a pattern must expect the complement of what it shifted in there.
 
 The lengths and polarities in the table are those of the scan description that ``make handoff`` traced through both
-routed databases of run R12 (``scripts/handoff_scan.py``, ``build/handoff/olearia_hbe_scan.txt``, not committed),
-20,752 scan flops in all. That file is the one to use with the release 1.2 views. The stitch takes each top chain's
-clock from the netlist, so the hclk chain's index can move from one run to the next (chain 18 in run T10, chain 19 in
-run R12).
+routed databases of run R14 (``scripts/handoff_scan.py``, ``build/handoff/olearia_hbe_scan.txt``, not committed),
+21,268 scan flops in all. That file is the one to use with the release 1.3 views. The stitch takes each top chain's
+clock from the netlist, so the index of the hclk chain can move from one run to the next. In run R14 it is chain 18.
 
 =====  ===============  ================  ===========  ================  =======  =======  ========
 chain  scan in          scan out          level        functional clock  length   lockup   scan_out
-                                                                         in R12   latches  polarity
+                                                                         in R14   latches  polarity
 =====  ===============  ================  ===========  ================  =======  =======  ========
 0      ``scan_in[0]``   ``scan_out[0]``   ``u_chan0``  core_clk          1,042    0        same
 1      ``scan_in[1]``   ``scan_out[1]``   ``u_chan0``  core_clk          1,042    0        same
@@ -410,14 +401,14 @@ chain  scan in          scan out          level        functional clock  length 
 13     ``scan_in[13]``  ``scan_out[13]``  ``u_chan3``  core_clk          1,042    0        same
 14     ``scan_in[14]``  ``scan_out[14]``  ``u_chan3``  core_clk          1,043    0        inverted
 15     ``scan_in[15]``  ``scan_out[15]``  ``u_chan3``  rx_clk[3]         110      0        same
-16     ``scan_in[16]``  ``scan_out[16]``  top level    core_clk          1,014    0        same
-17     ``scan_in[17]``  ``scan_out[17]``  top level    core_clk          1,014    0        same
-18     ``scan_in[18]``  ``scan_out[18]``  top level    core_clk          1,014    0        same
-19     ``scan_in[19]``  ``scan_out[19]``  top level    hclk              708      0        same
-20     ``scan_in[20]``  ``scan_out[20]``  top level    core_clk          1,014    0        same
-21     ``scan_in[21]``  ``scan_out[21]``  top level    core_clk          1,014    0        same
-22     ``scan_in[22]``  ``scan_out[22]``  top level    core_clk          1,014    0        same
-23     ``scan_in[23]``  ``scan_out[23]``  top level    core_clk          1,012    0        same
+16     ``scan_in[16]``  ``scan_out[16]``  top level    core_clk          1,088    0        same
+17     ``scan_in[17]``  ``scan_out[17]``  top level    core_clk          1,088    0        same
+18     ``scan_in[18]``  ``scan_out[18]``  top level    hclk              708      0        same
+19     ``scan_in[19]``  ``scan_out[19]``  top level    core_clk          1,088    0        same
+20     ``scan_in[20]``  ``scan_out[20]``  top level    core_clk          1,088    0        same
+21     ``scan_in[21]``  ``scan_out[21]``  top level    core_clk          1,088    0        same
+22     ``scan_in[22]``  ``scan_out[22]``  top level    core_clk          1,088    0        same
+23     ``scan_in[23]``  ``scan_out[23]``  top level    core_clk          1,084    0        same
 =====  ===============  ================  ===========  ================  =======  =======  ========
 
 Power
@@ -448,29 +439,29 @@ The static drop of each level, as ``signoff`` measures it, is an estimate, becau
      - Run
    * - top level
      - ``VDD``
-     - 0.91% (6.36 mV)
+     - 0.91% (6.35 mV)
      - 2.0%
-     - R12
+     - R14
    * - top level
      - ``VSS``
-     - 1.56% (10.9 mV)
+     - 1.57% (11.0 mV)
      - 2.0%
-     - R12
+     - R14
    * - ``hbe_chan``
      - ``VDD``
      - 0.79% (5.5 mV)
      - 1.0%
-     - R12
+     - R14
    * - ``hbe_chan``
      - ``VSS``
      - 0.81% (5.7 mV)
      - 1.0%
-     - R12
+     - R14
 
 In the partition the worst point of both rails lies at the FIFO register file (13.252, 39.84 um), as the partition's
-sign-off of run R12 reports it. At the top the worst VDD point is at ``u_chan0`` (44.988, 46.71 um) and the worst VSS
-point at SRAM ``u_map_ram6`` (335.887, 46.224 um). Summed over both levels the drop is 1.70% on VDD and 2.37% on VSS,
-within the 3% per rail.
+sign-off of run R14 reports it. At the top the worst VDD point is at ``u_chan0`` (44.988, 46.71 um) and the worst VSS
+point at SRAM ``u_map_ram6`` (335.887, 46.224 um). Summed over both levels the drop is about 1.7% on VDD and 2.4% on
+VSS, within the 3% per rail.
 
 The power figure comes from the top testbench's workload run, which streams all four lanes at one word per rx_clk cycle
 with the map enabled, with activity counted from 632.5 to 4,759.1 ns and applied at TT in func mode. It is an estimate,
@@ -485,11 +476,11 @@ cell delays.
      - Figure
      - Run
    * - whole block, each partition counted with its own run's figure
-     - 157.8 mW
-     - R12
+     - 158.8 mW
+     - R14
    * - each ``hbe_chan``, in its own workload run
-     - 15.3 mW
-     - R12
+     - 15.2 mW
+     - R14
 
 Hand-off views
 --------------
@@ -540,33 +531,33 @@ Some findings go with the views:
 - Each port budget in the stand-alone SDC refers to the register nearest the mean clock arrival at SS, TT and FF
   together, while sign-off picks that register for each corner alone.
 
-On run R12 every view of both levels read back (``build/handoff/readback.txt``). Each SDC came back with a clean
+On run R14 every view of both levels read back (``build/handoff/readback.txt``). Each SDC came back with a clean
 ``check_setup`` and the following worst slack at SS, which the read-back records but does not judge.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Read-back at SS, run R12
+   * - Read-back at SS, run R14
      - Mode
      - Setup
      - Hold
    * - ``olearia_hbe_func.sdc``
      - func
-     - +21.0 ps
-     - +25.6 ps
+     - +6.1 ps
+     - +22.2 ps
    * - ``olearia_hbe_shift.sdc``
      - shift
-     - +5,123.1 ps
-     - +18.4 ps
+     - +5,014.9 ps
+     - +19.3 ps
    * - ``hbe_chan_func.sdc``
      - func
-     - +39.5 ps
-     - +36.9 ps
+     - +40.7 ps
+     - +37.2 ps
    * - ``hbe_chan_shift.sdc``
      - shift
-     - +5,697.5 ps
-     - +12.2 ps
+     - +5,700.0 ps
+     - +9.6 ps
 
 The SDC files were read back at SS only, not on the flat netlist of both levels, and the Liberty models were not
 compared with the layout's timing.
@@ -574,12 +565,12 @@ compared with the layout's timing.
 Known misses
 ------------
 
-The partition passes sign-off in run R12 (``runs/signoff/hbe_chan_R12.txt``) with +39.5 ps of setup at SS, +12.4 ps
-of func hold at FF and +2.4 ps of shift hold at FF. The top level's flow ends with setup +21.0 ps at SS and hold
-+5.0 ps at FF in func (``build/olearia_hbe/reports/final_summary.txt``), and its sign-off result is given at the top of
-these notes. Flat timing of run R12 meets setup and hold across the hierarchy in both modes (func setup +21.0 ps at SS
-and hold +4.9 ps at FF, shift hold +25.6 ps at SS and +4.9 ps at FF). The following targets of the specification are
-missed, and they stand in the project's pending list.
+The partition passes sign-off in run R14 (``runs/signoff/hbe_chan_R14.txt``) with +40.7 ps of setup at SS, +12.4 ps
+of func hold at FF and +7.9 ps of shift hold at FF. The top level passes in the same run
+(``runs/signoff/olearia_hbe_R14.txt``) with +6.1 ps of setup at SS and +5.7 ps of hold at FF, in func and in shift.
+Flat timing of run R14 meets setup and hold across the hierarchy in both modes (func setup +6.1 ps at SS and hold
++5.7 ps at FF, shift hold +24.5 ps at SS and +5.0 ps at FF). One target of the specification is missed, and it stands
+in the project's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -589,29 +580,20 @@ missed, and they stand in the project's pending list.
      - Miss
      - Run
    * - flat timing
-     - core_clk skew through the hierarchy 115.4 ps at SS against 100 ps (75.7 ps at FF), registers from 388.5 to
-       503.9 ps after the pin at SS (``runs/flat/R12_report.txt``). The insertion limit is met.
-     - R12
-   * - flat timing
-     - rx_clk insertion from the block pin 220.9 ps at SS against 220 ps and 116.7 ps at FF against 120 ps, on two
-       leaf groups of FIFO registers in every lane (``runs/flat/R12_report.txt``). The capture flops, their spread and
-       their slack against the window pass.
-     - R12
-   * - partition clock report
-     - the same two leaves miss the partition's share of the rx_clk window, 219.3 ps at SS against 214 ps and
-       114.9 ps at FF against 120 ps (``runs/release_1_2/hbe_chan_clock_report.txt``, record *Partition rx_clk tree
-       after the release 1.2 RTL*)
-     - R12
+     - core_clk skew through the hierarchy 102.0 ps at SS against 100 ps (82.9 ps at FF), registers from 388.6 to
+       490.6 ps after the pin at SS (``runs/flat/R14_report.txt``). The insertion limit is met.
+     - R14
 
-Every miss is inside the block. The rx_clk leaves are sized by script on placement estimates, which cannot place a
-leaf within a few ps, so sizing them on the routed database from extracted arrivals is the next step.
+The miss is inside the block, and flat setup and hold are met with it.
 
-In run R12 the scan shift simulation passes through all 24 chains (1,193 cycles, 0 mismatches), the SLVT share is
-15.73% in the partition and 4.55% at the top, and the widest channel between partitions is 8.10 um.
+In run R14 the scan shift simulation passes through all 24 chains (1,238 cycles, 0 mismatches), the four-state reset
+runs pass at both levels, the SLVT share is 15.78% in the partition and 4.26% at the top, and the widest channel
+between partitions is 8.10 um.
 
-The README lists some further open points. The top level has 59,642 cells routed in run R12, and the whole block
-170,054 (four partitions of 27,603), against the statement's total of about 112,000 placed cells. Four mutants survive
-sign-off's mutation check in R12 (``guard_update`` and ``filter_reset_n`` stuck at 1 in the partition,
-``gate_reset_n`` and ``capture_enable`` stuck at 1 at the top). Each is proved equivalent at the ports under the
-harnesses' stated constraints by ``tb/proofs/run_proofs.sh``, which was run again on the release 1.2 RTL. The top level's stitch writes no chain list, so the scan description traces the top's eight chains
-from the netlist and compares only the partition's chains with a list.
+The README lists some further open points. The top level has 63,187 cells placed in run R14, and the whole block
+173,223 (four partitions of 27,509), against the statement's total of about 112,000 placed cells. Four mutants survive
+sign-off's mutation check in R14 (``guard_update`` and ``filter_reset_n`` stuck at 1 in the partition,
+``gate_reset_n`` and ``capture_enable`` stuck at 1 in ``u_chan1`` at the top). Each is proved equivalent at the ports
+under the harnesses' stated constraints by ``tb/proofs/run_proofs.sh``, which was run on the release 1.2 RTL. The
+partition modules that hold them are the same in release 1.3. The top level's stitch writes no chain list, so the
+scan description traces the top's eight chains from the netlist and compares only the partition's chains with a list.

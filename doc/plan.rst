@@ -683,69 +683,87 @@ In shift mode every port gets 4,000 ps (40% of the test_clk period) outside.
 As built
 --------
 
-The figures in this section come from run R12, release 1.2. The partition is signed off in that run
-(``SIGNOFF PASS``, 28 checks), and so is the top level (``SIGNOFF PASS``, 29 checks). The map with two pending-write
-registers and the partition with its rx_clk leaves grouped by side were laid out in run R13: the partition signs off
-and the rx_clk window is met, while the top fails sign-off on its cell count (50,191 against 48,000) and on slew at
-20 pins of the map (0.341 ns at SS), and its map takes 4,153 um2 in synthesis against 3,393 um2 in release 1.2.
-
-Flat timing fails on the core_clk skew and on the rx_clk window, as given below. Timing through the SRAMs rests on
-the kit's typical-only models, so it is an estimate.
+The figures in this section come from run R14, release 1.3, where no other run is named. Both levels are signed off
+in that run (``SIGNOFF PASS``, 28 checks for the partition and 29 for the top). The partition's layout is that of
+run P10, whose stages R14 found up to date and reused, and the top was built from synthesis. Flat timing meets the
+rx_clk window in every lane and misses the core_clk skew at SS by 2.0 ps, as given below. Timing through the SRAMs
+rests on the kit's typical-only models, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - ``hbe_chan`` (R12)
-     - ``olearia_hbe`` (R12)
+     - ``hbe_chan``
+     - ``olearia_hbe``
    * - outline
      - 80.46 by 80.46 um (6,473.8 um2)
      - L in a 354.24 by 356.40 um box (126,251 um2), notch from (212.54, 196.56)
    * - starting utilization (floorplan stage)
-     - 54.1%
-     - 51.9% of the L in run T3, not measured again
+     - 54.1% (P10)
+     - 53.0% of the L
    * - cells synthesized, routed
-     - 24,685, 27,603
-     - 50,508, 59,642
+     - 24,685, 27,509
+     - 53,541, 63,187
+   * - logic cells in sign-off's size check (buffers and ties aside), limit
+     - 22,444, 72,000
+     - 46,204, 48,000
    * - standard-cell area, routed
-     - 3,597.6 um2
-     - 8,043.7 um2
+     - 3,590.5 um2
+     - 8,544.1 um2
    * - SLVT share, routed
-     - 15.73%
-     - 4.55%
+     - 15.78%
+     - 4.26%
    * - setup WNS at SS, hold WNS at FF (func), sign-off
-     - +39.5 ps, +12.4 ps
-     - +21.0 ps, +4.9 ps
+     - +40.7 ps, +12.4 ps
+     - +6.1 ps, +5.7 ps
    * - setup WNS at SS, hold WNS at FF (func), flow's final report
-     - +39.5 ps, +11.2 ps
-     - +21.0 ps, +5.0 ps
+     - +40.7 ps, +11.4 ps (P10)
+     - +6.1 ps, +5.8 ps
+   * - worst slew at SS and FF, sign-off (limit 0.32 ns)
+     - 0.245 ns, 0.251 ns
+     - 0.260 ns, 0.269 ns
+
+The top's outline is fixed, so its starting utilization follows the synthesized area. The floorplan stage counts
+6,627 um2 of top cells and 48,239 um2 of partitions and SRAMs in 103,602 um2 of L, which gives 53.0% against the
+specification's 52%.
 
 The clock trees as built:
 
-* ``rx_clk`` in the partition: a port buffer at the pin, the test clock mux, a return driver and eight leaf drivers
-  of BUFx4f to BUFx24, sized by script on placement estimates. In flat timing they reach the rx_clk registers
-  168.3 to 220.9 ps after the block pin at SS and 116.7 to 167.6 ps at FF, which misses the window on two leaves of
-  FIFO registers, the write-flush synchronizer's late at SS and the drop counters' beside the return driver early at
-  FF. The capture column stays inside the window.
+* ``rx_clk`` in the partition: a port buffer at the pin, the test clock mux, a return driver (BUFx16f) on the east
+  edge and eight SLVT leaf drivers, seven BUFx12f and one BUFx6f, sized by script on placement estimates. Three
+  leaves drive thirds of the capture column and one the FIFO write clock. The other 49 rx_clk registers are split at
+  the widest gap in x (46.5 um), the west side's 34 on three leaves grouped by height and the east side's 15 on one,
+  and every leaf stands at x = 32 um or further west, so that the east side's own net makes up its shorter run (run
+  P10). In flat timing the rx_clk registers see the edge 172.0 to 212.9 ps after the block pin at SS and 124.1 to
+  160.5 ps at FF in every lane, inside the 120 to 220 ps window.
 * ``core_clk`` at the top: the test clock mux held beside the ``core_clk`` and ``test_clk`` pins, two delay
-  buffers, then the tree builder's tree for the top's registers, with channel buffers on the tree nets into the map
-  channels. The partitions hang on an SLVT trunk by script from the pin (root, one repeater, middle driver and branch
+  buffers, then the tree builder's tree for the top's registers. Where a tree net's driver stands outside an SRAM pin
+  channel and two or more of its loads stand inside, the tree stage adds a channel buffer there for those loads. A
+  driver whose loads all stand in one channel is moved into that channel instead, and the rule is judged after
+  legalization. A buffer after such a driver put the east channel's registers a whole stage behind the west
+  channel's (511.6 ps for the latest register in run R13). In R14 the stage added 10 channel buffers and moved 5
+  drivers. The partitions hang on an SLVT trunk by script from the pin (root, one repeater, middle driver and branch
   drivers of BUFx12f), and a copy of that trunk from the ``test_clk`` pin feeds their ``test_clk`` pins. Flat over
-  both levels the registers see the edge 388.5 to 503.9 ps after the pin at SS (skew 115.4 ps) and 240.4 to
-  316.2 ps at FF (skew 75.7 ps), against 600 ps and 100 ps.
+  both levels the registers see the edge 388.6 to 490.6 ps after the pin at SS (skew 102.0 ps) and 235.7 to
+  318.6 ps at FF (skew 82.9 ps), against 600 ps and 100 ps.
 * M1's compare registers (word and valid of M1 to M4, the run and the pending writes) and M4's one-hot macro register
-  hang on select drivers of their own, at most 16 registers each, aimed 20 ps ahead of the register mean at the tree
-  stage. The flow's worst setup path at SS launches from one of them (``u_map/m4_word[9]``, clocked 426.1 ps after the
-  pin) into M2's forwarded data.
+  hang on six select drivers of their own, at most 16 registers each, aimed 20 ps ahead of the register mean at the
+  tree stage. The top's worst setup path at SS launches from one of them (``u_map/m4_word[10]``, clocked 423.2 ps
+  after the pin) and runs through a compare of M4's word into the data of the first pending register
+  (``u_map/pending_data[0][335]``, +6.1 ps).
 * ``hclk``: the test clock mux beside the pins and nine delay buffers, which hold the hclk registers back until, as
   the tree stage estimates it, their mean is no more than 15 ps under the core_clk registers' mean. In shift both
   trees run on ``test_clk``, and hclk registers drive core_clk ones.
 * The map SRAM clocks hang on the register tree 35 ps ahead of the registers that drive them (see "core_clk
-  insertion and SRAM clocks"). Flat timing puts the 12 SRAM and register-file clock pins at 318.3 to 472.8 ps at SS
+  insertion and SRAM clocks"). Flat timing puts the 12 SRAM and register-file clock pins at 319.3 to 459.4 ps at SS
   and leaves them out of the skew.
 
-The margins that this leaves are small. The partition keeps 39.5 ps of setup and 2.4 ps of hold at sign-off (hold
-in shift at FF), and its rx_clk leaves miss their share of the window by 5.3 ps at SS and 5.1 ps at FF. The top keeps
-21.0 ps of setup at SS and 5.0 ps of hold at FF in its flow's final report. The flat core_clk skew misses its limit by
-15.4 ps at SS, and the latest register leaves 96.1 ps under the insertion limit.
+The ECO stages repair slew on the routed extraction and then split any net still over the limit. In R14 the func
+ECO left no such net, and the shift ECO split one at FF.
+
+The margins that this leaves are small. The partition keeps 40.7 ps of setup and 7.9 ps of hold at sign-off (hold
+in shift at FF), and its clock report puts its rx_clk registers 2.6 ps inside the ceiling of its share of the window
+at SS and 2.2 ps inside the floor at FF. The top keeps 6.1 ps of setup at SS and 5.7 ps of hold at FF at sign-off,
+and 1,796 logic cells under the size check's limit. The flat core_clk skew misses its limit by 2.0 ps at SS, and the
+latest register leaves 109.4 ps under the insertion limit.

@@ -25,8 +25,8 @@ release 1.1 (run R11) in `runs/release_1_1/`.
 
 ## Targets and results
 
-Every figure in this table comes from run R14 (release 1.3), except the starting utilization of the top and the
-latency by construction, which that run does not measure. The partition's stages of R14 are those of run P10.
+Every figure in this table comes from run R14 (release 1.3), except the latency by construction, which that run does
+not measure. The partition's stages of R14 are those of run P10.
 
 | target (statement of work) | limit | measured in R14 |
 |---|---|---|
@@ -40,7 +40,7 @@ latency by construction, which that run does not measure. The partition's stages
 | top hold, shift, sign-off | met | +19.8 ps SS, +5.7 ps FF |
 | slew, capacitance, fanout | kit and SDC limits | worst slew 0.260 ns at SS and 0.269 ns at FF against 0.32 ns; electrical check PASS |
 | top routing | no overflow, no violation | 0 overflow; 0 detailed-routing violations after routing, the func ECO and the shift ECO |
-| starting utilization | 54% partition, 52% top | 54.1% partition (floorplan check); top 51.9% of the L at the freeze (run T3), not measured again |
+| starting utilization | 54% partition, 52% top | 54.1% partition (floorplan check, run P10); **top 53.0% of the L** at the floorplan stage, 1.0 point over, since the outline is fixed at the RTL freeze and the top's cells grew (release 1.2: 52.6%) |
 | channels between partitions | at most 12 um | 8.10 um (PASS) |
 | SLVT share | at most 35% | 15.78% partition, 4.26% top (routed; PASS) |
 | latency, FIFO read to pins | 14 cycles beyond guard and slowest lane | 10 cycles by construction; 13.87 ns from the rx pins to `bl_valid` in the top bench |
@@ -206,6 +206,9 @@ select on the first register's valid flag, and the second register written with 
   600 sets went from 1.000 to 0.952 updates per cycle, design review DR-35). The interface specification allows it.
 - The ECO's last pass (FF, shift) splits and routes nets that the SS pass before it has already checked, so slew at
   SS after the last pass rests on sign-off's electrical check alone (it passes in R14).
+- The top's starting utilization is 53.0% of the L in R14 against the statement's 52%. The outline has been fixed
+  since the RTL freeze, and the map's pending registers added top cells. No check of the project holds the top to a
+  band around 52%.
 - The top's stitch writes no chain list, so the hand-off's scan description traces the top's 8 chains from the
   netlist and compares only the partition's with a list.
 - The merged GDS carries the KLayout placement-blockage marker (31/0) over the notch and the partitions' FIFO halos;
