@@ -89,11 +89,17 @@ Skew. In R13 the latest registers, 128 of them above 504.7 ps at SS, all stood i
 channel buffers. Their branch had a channel buffer after a level-3 driver that legalization had already moved into
 the west channel (27.6 ps), and a channel buffer after each level-6 driver whose only load it was. In R14 the tree
 stage reported 10 channel buffers and 5 tree drivers moved into the channels (R13: 14 buffers). The latest register
-came to 490.6 ps and the skew to 102.0 ps at SS. Which registers set the new latest arrival was not dumped.
+came to 490.6 ps and the skew to 102.0 ps at SS.
+
+A per-register dump of R14's flat SS timing (the flat script's netlists and extraction, each register's arrival and
+tree path) puts the latest 70 registers, above 488.6 ps, in the east copy of the first pending register (one
+``m2_select`` among them), on leaves under ``clkbuf_6_30``. That driver now stands in the east channel, and its input
+wire from ``clkbuf_5_15_0`` in the west takes 55 ps (346.6 ps at the driver's output, 402.0 ps at ``clkbuf_6_30``'s
+input); the driver itself, with its heavy load, takes 49 ps more. The 30 registers below 390.6 ps are partition
+registers (18) and map select registers (12).
 
 Not checked
 -----------
 
-The per-register clock arrivals of R14 were not dumped, so the branch that sets the 490.6 ps is not known. The ECO
-split has run on R13's and R14's routed databases only. The SS shift pass does not see the FF pass's new routes, so
+The ECO split has run on R13's and R14's routed databases only. The SS shift pass does not see the FF pass's new routes, so
 slew after the last pass rests on sign-off's electrical check, which passes.

@@ -183,8 +183,9 @@ select on the first register's valid flag, and the second register written with 
   registers from 388.6 to 490.6 ps after the pin. It stays in `signoff/pending`. Three attempts at the east pin
   channel's branch missed before (run record *Flat skew, channel clock buffers*: T18, T19 routed as T21, and T23, at
   up to 136.6 ps). R14's tree stage moves a driver whose loads all stand in one channel into it instead of adding a
-  buffer after it, which took the latest register from 511.6 ps (R13) to 490.6 ps. Not tried yet: a dedicated driver
-  for each crossing wire, and the partitions' pins later by a trunk delay.
+  buffer after it, which took the latest register from 511.6 ps (R13) to 490.6 ps. The latest registers are still
+  the east copy of the first pending register, behind a 55 ps crossing wire into the moved driver (record *Release
+  1.3*). Not tried yet: a repeater on that crossing wire, and the partitions' pins later by a trunk delay.
 - The ECO stage routes its new buffers' nets with the incremental router, whose layer assignment is not
   resistance-aware. Its first version routed every net on a changed cell again and made setup worse (T8 copy: -53.9
   to -106.7 ps; T10: -58.0 to -71.3 ps).
