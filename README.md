@@ -67,7 +67,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the model tests, both testbenches with their coverage and mutants under `signoff`, the four-state reset
 simulation, the partition's flow through global placement with the floorplan check and an early sign-off, and the
 top's early sign-off on its synthesized netlist. In a clean clone with an empty HOME on this 15-core machine it
-took 1,085 s at commit 7c449cd.
+took 974 s at commit a36b4c9 (release 1.3 documents).
 
 `make signoff` builds both levels from a clean checkout to GDS and views, runs `signoff run --record` on the
 partition and on the top, and runs the hand-off and the project's own checks (partition clock report, flat timing
